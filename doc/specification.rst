@@ -1,0 +1,565 @@
+.. =============================================================================
+.. specification.rst
+.. BLUMENAU-MPC chip specification
+.. =============================================================================
+
+=========================
+BLUMENAU-MPC Specification
+=========================
+
+1 Overview
+==========
+
+BLUMENAU-MPC is a model-predictive current controller for the inverter of a six-phase motor with two three-phase
+winding sets. It is a flat chip in IHP SG13G2 with a 76-pad ring, about 31,000 standard cells and nine single-port
+SRAM macros, running from one 133 MHz clock (7.5 ns).
+
+Each sample, the chip reads six phase currents and the DC-link voltage from two external ADCs, decomposes the
+currents into the torque-producing alpha-beta plane and the harmonic x-y plane, and predicts the state one sample
+ahead to cover the actuation delay. ``LANES`` evaluation lanes then score every two-step sequence of 64 candidate
+vectors against the rotated current reference. The cheapest sequence wins, and its first step is applied. A virtual
+vector is applied with a duty against the zero vector that is solved in closed form. The PWM unit drives 12 gate
+outputs with dead time and minimum pulse width.
+
+A host configures the chip over SPI. Production test uses full scan in eight chains, a March C- memory BIST and an
+IEEE 1149.1 TAP.
+
+``LANES`` is 4. The design accepts 3 to 6, and every figure below that depends on it is given as a formula.
+
+2 Number formats and arithmetic
+===============================
+
+The formats in the following table are used throughout. All arithmetic is two's complement. A right shift of a
+signed value is arithmetic (rounding towards minus infinity).
+
+======================== ============= ========================================================================
+quantity                 format        notes
+======================== ============= ========================================================================
+ADC current word         signed 16     one count is one current LSB
+ADC DC-link word         unsigned 16
+state component          signed 16     alpha, beta, x, y, in current counts
+candidate increment      signed 16     change of a state component over one period
+coefficient ``T``, ``A`` signed Q1.14  16384 is 1.0
+sine, cosine             signed Q1.14
+angle                    unsigned 16   65536 is one electrical revolution; the table index is bits 15..8
+weight ``w``             unsigned Q2.2 0 to 3.75
+duty                     unsigned 9    0 to 256, where 256 is the whole period
+cost                     unsigned 24
+======================== ============= ========================================================================
+
+``sat16(v)`` limits ``v`` to the range -32768 to 32767. Every state computation below is written with it, and no
+other rounding or limiting takes place.
+
+The state update over one period uses the per-component model term ``A_j`` (``A_ab`` for alpha and beta, ``A_xy``
+for x and y), a back-EMF term ``e`` and an increment ``d``::
+
+    base(x, e)_j   = sat16( ((A_j * x_j) >>> 14) + e_j )
+    f(x, e, d)_j   = sat16( base(x, e)_j + d_j )
+
+The back-EMF has no x-y part, so ``e_x = e_y = 0``.
+
+3 Function
+==========
+
+3.1 Sample timing
+-----------------
+
+Time is counted in pad phases of four ``clk`` cycles. A divide-by-four enable marks the one cycle in four at which
+every pad register (ADC inputs, ADC controls, gate and status outputs) loads. The sample timer runs while RUN is set
+and counts pad phases from 0 to ``PERIOD - 1``. Pad phase 0 of each period is the carrier start.
+
+The sequence of one sample ``k`` is as follows.
+
+1. At the carrier start the encoder angle ``theta0`` is latched and ``adc_convst`` is high for one pad phase.
+2. After ``CONV`` pad phases the seven ADC words are read, one a pad phase, as given in section 3.2.
+3. The front end computes the measured state, the predictions and the rotated references (section 3.3).
+4. The lanes evaluate all 4,096 sequences (section 3.4), the selector takes the cheapest, and the duty solver sizes
+   it (section 3.5).
+5. The decision is loaded into the PWM unit's shadow register and is applied from the next carrier start
+   (section 3.6).
+
+The shortest period is set by the latency bound ``LAT = 64 * ceil(64 / LANES) + 76`` cycles::
+
+    PERIOD_min = CONV + 7 + LAT / 4      (pad phases)
+
+At four lanes ``LAT`` is 1,100 cycles. With ``CONV`` = 34 (1.02 us) the shortest period is 316 pad phases
+(1,264 cycles, 105.2 kHz). A write of ``PERIOD`` or ``CONV`` that would give a shorter period is dropped and sets
+the error bit. The following table gives the rate for each accepted lane count at that conversion time.
+
+======= ============= ============== =============== ==================
+LANES   evaluation    LAT (cycles)   shortest period sample rate
+======= ============= ============== =============== ==================
+3       1,408         1,484          1,648 cycles    80.7 kHz
+4       1,024         1,100          1,264 cycles    105.2 kHz
+5       832           908            1,072 cycles    124.1 kHz
+6       704           780            944 cycles      140.9 kHz
+======= ============= ============== =============== ==================
+
+The evaluation time counts the step-2 sweep alone. The remaining 76 cycles of ``LAT`` are budgeted in the
+following table.
+
+================================================================== ========
+phase                                                              cycles
+================================================================== ========
+decomposition end, delay compensation, step-1 base, band, broadcast 30
+step 1 of the first two groups                                     10
+drain of the lane pipelines and the selector tree                  12
+winner re-read and duty solver                                     16
+shadow load, carrier start and gate register on the pad phase      8
+================================================================== ========
+
+The latency is counted from the clock edge that registers the last ADC word to the clock edge at which
+``gate_out`` first changes to apply the decision. At the shortest period it equals ``LAT`` exactly, because the last
+word is registered at the start of pad phase ``CONV + 7`` and the gate registers take the new vector's levels at
+the clock edge that starts the next carrier. The decision must therefore be in the shadow register before that edge.
+
+3.2 ADC interface
+-----------------
+
+The two ADCs share ``adc_data[15:0]``. ADC 0 converts phases a1, b1, c1 and the DC-link voltage, ADC 1 converts
+phases a2, b2 and c2. In read slot ``n`` (pad phase ``CONV + n``, ``n`` = 0 to 6) one ``adc_rd_n`` line is low for
+that pad phase, and the word is registered at the clock edge that ends it. The slots are given in the following
+table.
+
+===== =========== ============ ====================
+slot  read strobe channel      index ``k``
+===== =========== ============ ====================
+0     adc_rd_n[0] phase a1     0
+1     adc_rd_n[1] phase a2     3
+2     adc_rd_n[0] phase b1     1
+3     adc_rd_n[1] phase b2     4
+4     adc_rd_n[0] phase c1     2
+5     adc_rd_n[1] phase c2     5
+6     adc_rd_n[0] DC link      (band)
+===== =========== ============ ====================
+
+The ADC data registers and the ``adc_convst`` and ``adc_rd_n`` registers change only in the cycle of the pad
+phase enable. This is the reason for the four-cycle timing of these pads (section 9.2). While RUN is clear,
+``adc_convst`` is low and both ``adc_rd_n`` lines are high.
+
+3.3 Front end
+-------------
+
+The front end reads its coefficients from the active bank of the coefficient memory (section 4.2). With the six
+phase currents ``i_k = adc_k - off_k`` (17 bits, not limited), the measured state is::
+
+    x0_j = sat16( (sum over k of T[j][k] * i_k) >>> 14 )        j = alpha, beta, x, y
+
+The DC-link band is the number of the thresholds ``vdc_th0``, ``vdc_th1`` and ``vdc_th2`` that the DC-link word is
+equal to or above, so 0 to 3. The thresholds must ascend.
+
+The speed ``omega`` is the signed 16-bit difference between this sample's ``theta0`` and the previous one's. The
+first sample after RUN is set has ``omega`` = 0. A rotation of a rotor-frame vector ``(d, q)`` by angle ``t`` uses
+``c = cos[t[15:8]]`` and ``s = sin[t[15:8]]`` from the sine and cosine table::
+
+    rot(d, q, t)_alpha = sat16( (c * d - s * q) >>> 14 )
+    rot(d, q, t)_beta  = sat16( (s * d + c * q) >>> 14 )
+
+Angles are added modulo 65536. The front end forms five rotations::
+
+    e0   = rot(e_d,   e_q,   theta0)
+    e1   = rot(e_d,   e_q,   theta0 + omega)
+    e2   = rot(e_d,   e_q,   theta0 + 2 * omega)
+    ref2 = rot(ref_d, ref_q, theta0 + 2 * omega)
+    ref3 = rot(ref_d, ref_q, theta0 + 3 * omega)
+
+The delay compensation predicts the state at the next carrier start from the increment ``u`` that is applied in
+the current period (section 3.5), and the step-1 base follows from it::
+
+    x1    = f(x0, e0, u)
+    base1 = base(x1, e1)
+
+The front end broadcasts ``base1``, ``e2``, ``ref2``, ``ref3``, ``A_ab``, ``A_xy``, ``w`` and the band to every
+lane and to the duty solver, and then starts the evaluation.
+
+3.4 Sequence evaluation
+-----------------------
+
+A sequence is a pair of candidates ``(c1, c2)``, each 0 to 63, with the index ``64 * c1 + c2``. The candidate
+increment ``d(c)`` is the word at address ``{band, c}`` of the candidate table, which holds the same contents in
+every lane. Each lane predicts and scores::
+
+    x2 = sat16(base1 + d(c1))                    (per component)
+    b  = base(x2, e2)
+    x3 = sat16(b + d(c2))
+    J  = cost(x2, ref2) + cost(x3, ref3)
+
+    cost(x, r) = ((w * (ea^2 + eb^2)) >> 2) + ex^2 + ey^2
+    ea = (x_alpha - r_alpha) >>> 7      eb = (x_beta - r_beta) >>> 7
+    ex = x_x >>> 7                      ey = x_y >>> 7
+
+The differences are 17 bits, so each scaled error lies in -512 to 511 and each square is at most 2^18. One step
+then costs at most ``3.75 * 2^19 + 2^19``, and a sequence at most 4,980,736, which is below 2^23. The 24-bit cost
+never limits, and any weight from 0 to 3.75 is allowed. A shift of 6 would let a full-scale step reach
+``9.5 * 2^21``, above 2^24, which is why the shift is 7.
+
+The winner is the sequence of lowest cost. A tie goes to the lowest index.
+
+Lane ``l`` owns the first-step candidates ``c1 = l, l + LANES, l + 2 * LANES`` and so on below 64, one group of 64
+sequences each, and sweeps ``c2`` from 0 to 63 in each group. A lane with fewer groups than lane 0 stays idle for
+the last group. Each lane keeps its own running minimum, and the selector reduces the lane minima with the same tie
+rule. The evaluation time is ``64 * ceil(64 / LANES)`` cycles, one sequence a lane a cycle, counted from the first
+step-2 score to the last. The register ``EVAL_CYCLES`` gives it for the latest sample.
+
+3.5 Duty solver and applied increment
+-------------------------------------
+
+The selector re-reads the winner's increment ``d(c1)`` from the winning lane's table, and the duty solver reads the
+duty word ``W`` at ``{band, c1}`` of the duty table (section 4.4). For a plain switching state (``W[31]`` = 0) the
+duty is 256 and the applied increment is ``u = d(c1)``. For a virtual vector (``W[31]`` = 1)::
+
+    dot   = (ref2_alpha - base1_alpha) * d_alpha(c1) + (ref2_beta - base1_beta) * d_beta(c1)
+    q     = (dot * W[30:16]) >>> 23
+    duty  = min(max(q, dmin), 256)
+    u_j   = (duty * d_j(c1)) >>> 8           for all four components
+
+``W[30:16]`` is ``floor(2^31 / (d_alpha^2 + d_beta^2))``, so ``q`` is the duty (in 1/256) that brings the alpha-beta
+prediction nearest to ``ref2``. The table writer must keep ``d_alpha^2 + d_beta^2`` at 2^16 or more for a virtual
+vector, so that the reciprocal fits 15 bits.
+
+The decision (``c1``, ``c2``, duty, band, virtual flag, cost) goes to the PWM shadow register, to the capture unit
+and to the ``DECISION`` and ``COST`` registers. The increment ``u`` becomes the applied increment of the next period
+when the decision is applied. After an overrun (section 3.7) the applied increment of the next period is the one of
+the held vector.
+
+3.6 PWM
+-------
+
+The PWM unit drives six legs in the order a1, b1, c1, a2, b2, c2 (leg 0 to 5). ``gate_out[2n]`` is the upper
+switch of leg ``n`` and ``gate_out[2n+1]`` its lower switch. Its time unit is the pad phase, and the gate registers
+load only in the pad phase cycle.
+
+A switching state ``S`` is six bits, bit ``n`` high for the upper switch of leg ``n``. The duty word gives ``S_a =
+W[15:10]``, ``S_b = W[9:4]`` and ``r = W[3:0]``. For a plain state, leg ``n`` is on for the whole period when
+``S_a[n]`` is 1 and off otherwise. For a virtual vector with duty ``D`` and period ``P`` pad phases::
+
+    t_act = (D * P) >> 8        t_a = (r * t_act) >> 4
+
+and each leg's on-interval within the period, counted in pad phases from the carrier start, is:
+
+=================== ====================
+leg in              on-interval
+=================== ====================
+``S_a`` and ``S_b`` [0, t_act)
+``S_a`` only        [0, t_a)
+``S_b`` only        [t_a, t_act)
+neither             none
+=================== ====================
+
+The legs outside the on-interval carry the zero vector (lower switches on). The minimum pulse width ``MINPULSE``
+then applies to each leg's interval of length ``L``: with ``0 < L < MINPULSE`` the leg stays off for the whole
+period, and with ``P - L < MINPULSE`` and ``L > 0`` it stays on for the whole period.
+
+Dead time ``DEADTIME`` (pad phases) is inserted at every change of a leg's level ``v``. Each leg counts the pad
+phases since ``v`` last changed. The upper switch is on when ``v`` is 1 and the count is at least ``DEADTIME``, and
+the lower switch is on when ``v`` is 0 and the count is at least ``DEADTIME``. The count saturates, and it starts
+saturated when RUN is set.
+
+The first period after RUN is set has no decision yet. It applies the zero vector with an applied increment of
+zero, and it is not an overrun.
+
+All 12 gate outputs are low while RUN is clear, while the trip is set, while ``gate_enable`` is low, while the MBIST
+runs, and during ``rst_n`` (asynchronously). ``status_sync`` is high in pad phase 0 of each period while RUN is set.
+
+3.7 Overrun and trip
+--------------------
+
+A decision that is not in the shadow register at the carrier start is an overrun. The PWM unit then applies the
+previous vector again, sets the sticky ``OVERRUN`` status bit, and raises the interrupt if enabled. A second overrun
+in consecutive periods sets the trip. In normal operation an overrun cannot occur, because the period is never
+shorter than ``PERIOD_min``. For diagnostic coverage of the reaction, ``CTRL.FORCE_OVERRUN`` discards the next one
+to three decisions (its value), each of which then gives an overrun. A discarded decision is still recorded by the
+capture unit and the ``DECISION`` register.
+
+The trip is set by an overrun in two consecutive periods or by either ``gate_fault_n`` input being low (after its
+synchronizer). The trip switches all gates off at the next clock edge, clears RUN, and sets the sticky ``TRIP``
+status bit and ``status_trip``. ``CTRL.CLEAR_TRIP`` clears it only when both fault inputs are high.
+
+3.8 Encoder
+-----------
+
+``enc_a``, ``enc_b`` and ``enc_z`` pass two-flop synchronizers. Each valid quadrature transition moves ``POSITION``
+by one and ``ANGLE`` by ``ANGLE_STEP``, up for the sequence A leading B (reversed by ``ENC_CTRL.DIR``). A
+transition of both inputs at once is ignored and sets the sticky ``ENC_ERROR`` status bit. A rising edge of
+``enc_z`` sets ``ANGLE`` to ``ANGLE_OFFSET`` when ``ENC_CTRL.Z_EN`` is set. ``theta0`` is the value of ``ANGLE`` at
+the carrier start. A synchronized transition takes effect two or three clock cycles after the pin changes, so an
+encoder edge within four cycles of a carrier start may fall in either sample.
+
+3.9 Capture
+-----------
+
+While ``CTRL.CAPTURE_EN`` and RUN are set, the capture unit writes a record of two 64-bit words for each decision
+into the capture buffer that it is filling. A buffer holds 128 records (record ``n`` at words ``2n`` and ``2n+1``).
+When a buffer is full, the unit sets the sticky ``CAPTURE_FULL`` status bit and fills the other buffer.
+``STATUS.CAPTURE_BUFFER`` gives the buffer being filled, and the host reads the other one. ``status_capture`` is high
+while records are being written. The record layout is given in the following table.
+
+====== ========= =====================================
+word   bits      content
+====== ========= =====================================
+0      15:0      ``x0`` alpha
+0      31:16     ``x0`` beta
+0      47:32     ``x0`` x
+0      63:48     ``x0`` y
+1      5:0       ``c1``
+1      11:6      ``c2``
+1      20:12     duty
+1      22:21     band
+1      23        virtual flag
+1      47:24     cost
+1      55:48     ``theta0[15:8]``
+1      63:56     sample count, bits 7..0
+====== ========= =====================================
+
+The sample count is the value of ``SAMPLE_COUNT`` for that sample. It is cleared when RUN is set and counts each
+carrier start, so the first sample has count 0.
+
+4 Memories
+==========
+
+4.1 Macros
+----------
+
+All nine memories are IHP single-port macros of 256 words with a BIST port. Each is used through a wrapper that
+drives the address, data and enables from registers of its own and registers the read data in the rows next to the
+pins with no logic in front, because the macro delivers read data about 5.3 ns after the clock at the slow corner.
+``A_DLY`` is tied high. The following table lists them at four lanes. The MBIST index is the bit of the fail mask
+(section 7.2).
+
+========================= ========== ========== ===============================================================
+instance                  macro      MBIST idx  contents
+========================= ========== ========== ===============================================================
+lane ``l`` table          256x64     ``l``      candidate increments, address ``{band, c}``
+coefficients              256x32     LANES      two banks of 128 words (section 4.2)
+sine and cosine           256x32     LANES+1    word ``n``: cosine of angle ``n * 2 pi / 256`` in bits 15..0,
+                                                sine in bits 31..16
+duty table                256x32     LANES+2    duty words, address ``{band, c}`` (section 4.4)
+capture buffer 0          256x64     LANES+3    capture records
+capture buffer 1          256x64     LANES+4    capture records
+========================= ========== ========== ===============================================================
+
+A candidate word holds ``d_alpha`` in bits 15..0, ``d_beta`` in 31..16, ``d_x`` in 47..32 and ``d_y`` in 63..48.
+
+4.2 Coefficient banks
+---------------------
+
+Bank ``b`` occupies words ``128 * b`` to ``128 * b + 127``. The front end reads only the active bank, and the host
+reads and writes only the inactive one. Bank 0 is active after reset. The bank layout is given in the following
+table. Words 21 to 127 are free for the host.
+
+========== ============================================================
+word       content (bits 15..0, bits 31..16)
+========== ============================================================
+2k         ``T[alpha][k]``, ``T[beta][k]``  for phase ``k`` = 0 to 5
+2k + 1     ``T[x][k]``, ``T[y][k]``
+12         ``off0``, ``off1``
+13         ``off2``, ``off3``
+14         ``off4``, ``off5``
+15         ``A_ab``, ``A_xy``
+16         ``e_d``, ``e_q``
+17         ``ref_d``, ``ref_q``
+18         ``vdc_th0``, ``vdc_th1``
+19         ``vdc_th2``, unused
+20         ``w`` in bits 3..0, ``dmin`` in bits 15..8
+========== ============================================================
+
+Writing 1 to ``CTRL.SWAP`` requests a swap. The banks swap at the next carrier start, or at once while RUN is clear.
+From the request until the swap, ``STATUS.SWAP_PENDING`` is set, and every host access to the coefficient memory is
+dropped with the error bit set (a read returns zero). After a swap the inactive bank holds the values of the bank
+that was active before, not the latest writes. A host that updates coefficients therefore writes the complete set to
+the inactive bank, requests the swap, waits for ``SWAP_PENDING`` to clear, and writes the next set.
+
+4.3 Host access and the schedule
+--------------------------------
+
+The hardware never gives the host a macro cycle that the schedule needs. The candidate, sine and cosine, and duty
+tables are read and written with RUN clear only. A coefficient access waits for a cycle that the front end does not
+use, which takes at most 32 cycles. A capture buffer read goes to the buffer that is not being filled, and
+needs no wait. An access that breaks a rule is dropped, sets the error bit, and a read returns zero. While the MBIST
+runs, every host memory access is dropped in that way.
+
+4.4 Duty table
+--------------
+
+The duty word ``W`` at ``{band, c}`` is laid out as in the following table.
+
+========= ==================================================================
+bits      content
+========= ==================================================================
+31        virtual flag
+30:16     ``floor(2^31 / (d_alpha^2 + d_beta^2))`` of a virtual vector
+15:10     switching state ``S_a``
+9:4       switching state ``S_b`` (virtual vectors)
+3:0       share ``r`` of the active time on ``S_a``, in sixteenths
+========= ==================================================================
+
+5 Clocks
+========
+
+The clocks are given in the following table. Setup uncertainty is 225 ps and hold uncertainty 50 ps in every mode,
+with 5% on-chip variation.
+
+====== ============ ======================================= =====================================================
+clock  pad          period                                  logic
+====== ============ ======================================= =====================================================
+clk    clk          7.5 ns; 40 ns in shift and capture      everything but the two rows below
+sck    spi_sck      40 ns                                   SPI shift and frame logic
+tck    jtag_tck     50 ns, declared in every mode           TAP and its data registers; in shift and capture only
+                                                            the scan-mode bit
+====== ============ ======================================= =====================================================
+
+The ADCs and gate drivers run from the board oscillator that also drives ``clk``. The clock tree's insertion delay
+from the ``clk`` pad therefore comes out of their pad budgets, and it is at most 3.5 ns to every flip-flop and
+macro clock pin in every mode, with at most 0.6 ns of skew within ``clk``. The root buffer of the tree is at the
+centre of the core. In scan mode one clock mux for ``sck`` and one for ``tck`` put those domains on the ``clk`` pad,
+and the SRAM clock pins hang off the same tree, so hold repair in shift cannot add delay at the root.
+
+SPI transfers cross into ``clk`` by a toggle handshake with held data. The TAP starts the MBIST by a synchronized
+level and reads its results as held data, qualified by a synchronized done bit. ``enc_a``, ``enc_b``, ``enc_z``,
+``gate_enable`` and ``gate_fault_n`` pass two-flop synchronizers.
+
+6 Resets
+========
+
+6.1 Reset behaviour
+-------------------
+
+The resets are given in the following table with their minimum lengths. Each length covers every clock, pipeline
+and handshake that the reset must clear.
+
+============== =========== =====================================================================================
+reset          minimum     effect
+============== =========== =====================================================================================
+``rst_n`` low  100 ns      Asynchronous assertion, release synchronized to ``clk`` by two flip-flops. Clears every
+                           ``clk`` register; the gate outputs go low at once. Holds the SPI toggle and the ``sck``
+                           frame logic asynchronously. After the release, the rest of a frame that was open is
+                           ignored: no word is accepted until ``spi_cs_n`` has been high. Outside scan mode it does
+                           not reset the TAP. An MBIST start level that the TAP still holds is not taken as a
+                           start: a start is accepted only after the level has been seen low.
+``jtag_trst_n``
+low            100 ns      Resets the TAP and its registers alone (instruction IDCODE, scan-mode bit clear, MBIST
+                           start level low). An MBIST run in progress stops and reports not done. It must be low at
+                           power-up.
+``spi_cs_n``
+high           50 ns       Ends the SPI frame. A word not yet handed to ``clk`` is dropped.
+============== =========== =====================================================================================
+
+100 ns is 13 ``clk`` cycles, more than the two-stage synchronizer and the 2 ``tck`` cycles needed to hold the TAP.
+50 ns exceeds the 2-cycle synchronizer on the ``clk`` side of the SPI handshake. ``clk`` must run during ``rst_n``.
+After ``rst_n`` is released, ``RUN`` is clear, the tables are marked invalid, bank 0 is active and every sticky status
+bit is clear. The SRAM contents are kept.
+
+6.2 Requests at one resource
+----------------------------
+
+The outcomes where two requests meet are given in the following table.
+
+======================================= ===========================================================================
+requests                                outcome
+======================================= ===========================================================================
+host table access and RUN set           dropped with the error bit; a read returns zero
+host coefficient access and the         the front end goes first; the host access waits (at most 32 cycles)
+front end
+host coefficient access and a pending   dropped with the error bit until the swap
+swap
+swap request and carrier start in one   the swap takes effect at that carrier start
+cycle
+host access and MBIST                   every memory access is dropped with the error bit
+MBIST start and RUN set                 the start is refused; ``refused`` is set in the MBIST register and the
+                                        error bit is set
+RUN request while the tables are        refused with the error bit; the tables become valid when the host writes
+invalid, the MBIST runs or the trip     ``CTRL.TABLES_LOADED`` after the MBIST has ended
+is set
+capture buffer read and buffer switch   each word is read from the buffer that is not being filled at the time of
+                                        its read; a read that spans a switch continues in the newly full buffer
+SPI frame and ``rst_n``                 the frame is ignored from the reset until ``spi_cs_n`` is high
+SPI frame and ``spi_cs_n`` high early   the word in progress is dropped; completed words have been performed
+two host accesses                       performed in frame order; SPI carries one at a time
+register write and hardware update of   the host write wins for a read-write field; sticky bits set by hardware
+one register in one cycle               in the same cycle as a write-1-to-clear stay set
+======================================= ===========================================================================
+
+7 Test
+======
+
+7.1 Scan
+--------
+
+With ``test_mode`` high, the TAP's SCAN_MODE instruction sets the scan-mode bit. The bit is clocked by the raw
+``jtag_tck`` pad, cleared while ``test_mode`` is low, and kept out of the chains. Scan mode is the bit ANDed with
+``test_mode``, so holding ``test_mode`` low makes every test multiplexer a constant. The board ties ``test_mode``
+low.
+
+In scan mode the ``sck`` and ``tck`` logic is clocked from the ``clk`` pad through one clock mux each, and the reset
+synchronizer outputs are replaced by ``rst_n``. The eight chain inputs are ``adc_data[7:0]``, scan enable is
+``adc_data[8]``, the chain outputs drive ``gate_out[7:0]``, and ``gate_out[11:8]`` are low. Every flip-flop except
+the scan-mode bit is in one of the eight chains, whose lengths differ by at most one. The chains are ordered by
+placement, with a lockup latch at every crossing between clock trees. Clock gates take scan enable on their test
+input.
+
+7.2 MBIST
+---------
+
+The MBIST controller runs March C- on each macro in turn, in the order of the MBIST index::
+
+    up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); up(r0)
+
+The data backgrounds are all zeros and all ones. The functional port of a macro stays idle for a cycle before and
+after each change of its BIST enable. A run takes ``(LANES + 5) * (10 * 256 + 8)`` cycles or less, 23,112 at four
+lanes. The gates are off for the whole run, and every table is invalid after it.
+
+The run is started through the TAP (section 8.3) with RUN clear. The result register holds done, pass, refused, a
+fail mask of ``LANES + 5`` bits and the index of the first failing macro.
+
+8 Interfaces
+============
+
+8.1 Pads
+--------
+
+The ports and their pad sides are listed in the interface document. The ADC and gate pads are system-synchronous
+to ``clk``, which the ADCs and gate drivers share.
+
+8.2 SPI
+-------
+
+The SPI slave uses mode 0 at up to 25 MHz. Its frames, registers and address map are given in the interface
+document. ``spi_miso`` is launched on the rising ``spi_sck`` edge that samples the previous bit, so the master
+samples each bit one full period after it is launched. A falling-edge launch would leave the 20 ns output budget of
+a 40 ns period nothing for clock-to-output and the pad, so the output is timed as a full-period path, and the
+master's hold is checked with the minimum output delay.
+
+8.3 JTAG
+--------
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register and no boundary scan. ``jtag_tdo`` changes on the
+falling edge of ``jtag_tck`` as the standard requires, and its 25 ns output budget is counted against a tester strobe
+at the next falling edge, one period after the change.
+
+9 Floorplan, clocking and budgets
+=================================
+
+9.1 Floorplan
+-------------
+
+The die is square with a seal ring and fill. The floorplan follows the data flow from west to east: the ADC
+interface, front end and the turned coefficient and sine/cosine tables in the west column; the lane bands, each a
+candidate table facing its logic band, in the centre column; the selector, duty solver with the turned duty table,
+PWM, host interface, TAP and MBIST sequencer in the east column. The two capture buffers form a row along the south
+edge. Channels between macros are at least 40 um. The core starts at 53% utilization. Supply enters through six
+VDD and six VSS pads, into a core ring and a TopMetal1 and TopMetal2 mesh. Signals use Metal1 to Metal5.
+
+9.2 Pad budgets
+---------------
+
+The ADC data, ADC control, gate and status pad registers load only in the pad phase cycle, so their pad paths are
+timed as four-cycle paths (multicycle 4 for setup, 3 for hold). The ADC input delay is 12 ns and the gate output
+delay 15 ns of the 30 ns pad phase. The SPI budgets are 18 ns in and 20 ns out of 40 ns, and the JTAG budgets
+20 ns in and 25 ns out of 50 ns. All budgets count from the clock at the pad.
+
+9.3 Power
+---------
+
+Static IR drop is at most 2% per rail at 1.25 times the power of sustained four-lane evaluation with capture
+running. Static drop is proportional to current, so the limit at the workload's own power is 1.6%. The design is
+one level, so the whole budget belongs to it, and flat timing across a hierarchy does not apply.
