@@ -57,7 +57,10 @@
     "files": [
       "tb/bench_pkg.sv",
       "tb/bench_fault_pkg.sv",
+      "tb/bench_host_pkg.sv",
       "tb/sram_macro_model.sv",
+      "tb/sram_256x64_model.sv",
+      "tb/sram_256x32_model.sv",
       "tb/spi_master.sv",
       "tb/jtag_driver.sv",
       "tb/adc_model.sv",
