@@ -258,8 +258,9 @@ saturated when RUN is set.
 The first period after RUN is set has no decision yet. It applies the zero vector with an applied increment of
 zero, and it is not an overrun.
 
-All 12 gate outputs are low while RUN is clear, while the trip is set, while ``gate_enable`` is low, while the MBIST
-runs, and during ``rst_n`` (asynchronously). ``status_sync`` is high in pad phase 0 of each period while RUN is set.
+All 12 gate outputs are low while RUN is clear, while the trip is set, while ``gate_enable`` is low and while the
+MBIST runs, from the next pad phase edge on, so that the gate pads keep their four-cycle timing. During ``rst_n``
+they are low at once (asynchronously). ``status_sync`` is high in pad phase 0 of each period while RUN is set.
 
 3.7 Overrun and trip
 --------------------
@@ -272,7 +273,7 @@ to three decisions (its value), each of which then gives an overrun. A discarded
 capture unit and the ``DECISION`` register.
 
 The trip is set by an overrun in two consecutive periods or by either ``gate_fault_n`` input being low (after its
-synchronizer). The trip switches all gates off at the next clock edge, clears RUN, and sets the sticky ``TRIP``
+synchronizer). The trip switches all gates off at the next pad phase edge, clears RUN, and sets the sticky ``TRIP``
 status bit and ``status_trip``. ``CTRL.CLEAR_TRIP`` clears it only when both fault inputs are high.
 
 3.8 Encoder
@@ -433,8 +434,9 @@ reset          minimum     effect
 ``rst_n`` low  100 ns      Asynchronous assertion, release synchronized to ``clk`` by two flip-flops. Clears every
                            ``clk`` register; the gate outputs go low at once. Holds the SPI toggle and the ``sck``
                            frame logic asynchronously. After the release, the rest of a frame that was open is
-                           ignored: no word is accepted until ``spi_cs_n`` has been high. Outside scan mode it does
-                           not reset the TAP. An MBIST start level that the TAP still holds is not taken as a
+                           ignored: no word is accepted until ``spi_cs_n`` has been high. A frame that opens at or
+                           after the release is accepted, because the ``spi_cs_n`` synchronizer keeps running
+                           during the reset. Outside scan mode it does not reset the TAP. An MBIST start level that the TAP still holds is not taken as a
                            start: a start is accepted only after the level has been seen low.
 ``jtag_trst_n``
 low            100 ns      Resets the TAP and its registers alone (instruction IDCODE, scan-mode bit clear, MBIST

@@ -681,18 +681,27 @@ module frontend (
             default: ref3_q[31:16] <= result;
           endcase
         end
+        // The slices are written at constant offsets. Yosys turns a slice
+        // write at a variable offset into a select with a negative base, and
+        // the Verilog it writes for that select simulates wrongly in Verilator.
         OP_MAC: begin
           accumulator_q[component] <= sum;
-          if (tag3_q[3]) begin
-            x0_q[16 * component +: 16] <= result;
+          for (int index = 0; index < 4; index++) begin
+            if (tag3_q[3] && component == 2'(index)) begin
+              x0_q[16 * index +: 16] <= result;
+            end
           end
         end
         OP_X1: begin
           result_q <= result;
         end
         OP_BASE: begin
-          base1_q[16 * component +: 16] <= result;
-          bcast_valid_q                 <= run_i && component == 2'd3;
+          for (int index = 0; index < 4; index++) begin
+            if (component == 2'(index)) begin
+              base1_q[16 * index +: 16] <= result;
+            end
+          end
+          bcast_valid_q <= run_i && component == 2'd3;
         end
         default: ;
       endcase

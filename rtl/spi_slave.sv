@@ -173,9 +173,12 @@ module spi_slave (
     .q_o   (toggle_sync)
   );
 
+  // The select synchronizer and the armed flag run on through rst_n, so that
+  // at the release they know whether a frame was open across the reset. A
+  // frame that starts right after the release is then accepted.
   sync_2ff u_select_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d_i   (spi_cs_n_i),
     .q_o   (chip_select_high)
   );
@@ -188,16 +191,24 @@ module spi_slave (
   logic armed_q;
   logic request_q;
 
+  always_ff @(posedge clk) begin
+    select_high_q <= chip_select_high;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      armed_q <= select_high_q & chip_select_high;
+    end else begin
+      armed_q <= armed_q | (select_high_q & chip_select_high);
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       toggle_seen_q <= 1'b0;
-      select_high_q <= 1'b0;
-      armed_q       <= 1'b0;
       request_q     <= 1'b0;
     end else begin
       toggle_seen_q <= toggle_sync;
-      select_high_q <= chip_select_high;
-      armed_q       <= armed_q | (select_high_q & chip_select_high);
       request_q     <= armed_q & (toggle_sync ^ toggle_seen_q);
     end
   end
