@@ -185,18 +185,20 @@ def test_cases_replay():
 
 
 def main():
+    passed = 0
     failed = 0
     for name, test in sorted(globals().items()):
         if not name.startswith("test_"):
             continue
         try:
             test()
+            passed += 1
             print("PASS " + name)
         except Exception:
             failed += 1
             print("FAIL " + name)
             traceback.print_exc()
-    print("%d failed" % failed)
+    print("%d passed, %d failed" % (passed, failed))
     return 1 if failed else 0
 
 

@@ -56,6 +56,60 @@ name = "jtag"
 sdc  = ["constraints/jtag.sdc"]
 
 # ------------------------------------------------------------------------------
+# Port budgets that follow the implementation
+# ------------------------------------------------------------------------------
+
+# The ADC strobes and the status outputs are pad registers on the same pad
+# phase as the gate outputs, so they take the gate budget.
+[[timing.port]]
+name      = ["adc_convst", "adc_rd_n*", "status_*"]
+output_ns = [0.0, 15.0]
+
+# In shift and capture the tester keeps the functional budgets of each pad,
+# counted against the 40 ns test clock.
+[[timing.port]]
+name     = ["adc_data*"]
+modes    = ["shift", "capture"]
+input_ns = [0.0, 12.0]
+
+[[timing.port]]
+name      = ["gate_out*"]
+modes     = ["shift", "capture"]
+output_ns = [0.0, 15.0]
+
+[[timing.port]]
+name     = ["spi_mosi", "spi_cs_n"]
+modes    = ["shift", "capture"]
+input_ns = [0.0, 18.0]
+
+# SCK is a plain input while scan mode clocks the SPI logic from clk.
+[[timing.port]]
+name     = ["spi_sck"]
+modes    = ["shift", "capture"]
+input_ns = [0.0, 0.0]
+
+[[timing.port]]
+name      = ["spi_miso"]
+modes     = ["shift", "capture"]
+output_ns = [0.0, 20.0]
+
+[[timing.port]]
+name     = ["jtag_tdi", "jtag_tms"]
+modes    = ["shift", "capture"]
+input_ns = [0.0, 20.0]
+
+[[timing.port]]
+name      = ["jtag_tdo"]
+modes     = ["shift", "capture"]
+output_ns = [0.0, 25.0]
+
+# Board drivers and loads of every port
+[[timing.port]]
+name    = ["*"]
+driver  = "sg13g2_buf_4"
+load_ff = 2000
+
+# ------------------------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------------------------
 

@@ -1,0 +1,162 @@
+# ==============================================================================
+# Makefile
+# Flow stages of the BLUMENAU-MPC chip
+# ==============================================================================
+
+NUM_CORES  ?= 8
+BUILD_DIR  ?= build/flow
+FLOW_HOME  ?= /opt/orfs/flow
+PDK_ROOT   ?= /opt/pdk
+PYTHON_EXE ?= python3
+
+export NUM_CORES BUILD_DIR FLOW_HOME PDK_ROOT PYTHON_EXE
+
+YOSYS    = yosys -q
+OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
+
+STAMP_DIR  = $(BUILD_DIR)/stamps
+LOG_DIR    = $(BUILD_DIR)/logs
+REPORT_DIR = $(BUILD_DIR)/reports
+STAGE_DIR  = flow/blumenau_chip
+
+# ------------------------------------------------------------------------------
+# Stage inputs
+# ------------------------------------------------------------------------------
+
+COMMON_TCL = flow/common/settings.tcl flow/common/procs.tcl $(STAGE_DIR)/setup.tcl
+RTL_FILES  = $(wildcard design.json rtl/*.sv rtl/*.svh)
+SDC_FILES  = $(wildcard constraints/*.sdc)
+
+SYNTH_INPUTS     = $(RTL_FILES) $(COMMON_TCL) $(STAGE_DIR)/synth.tcl
+SCAN_INPUTS      = $(BUILD_DIR)/1_synth.v $(COMMON_TCL) $(STAGE_DIR)/scan.tcl
+FLOORPLAN_INPUTS = $(BUILD_DIR)/2_1_scan.odb $(COMMON_TCL) $(STAGE_DIR)/floorplan.tcl
+PDN_INPUTS       = $(BUILD_DIR)/2_2_floorplan.odb $(COMMON_TCL) $(STAGE_DIR)/pdn.tcl
+PLACE_INPUTS     = $(BUILD_DIR)/2_floorplan.odb $(COMMON_TCL) $(SDC_FILES) $(STAGE_DIR)/place.tcl
+CTS_INPUTS       = $(BUILD_DIR)/3_place.odb $(COMMON_TCL) $(SDC_FILES) $(STAGE_DIR)/clock.tcl
+ROUTE_INPUTS     = $(BUILD_DIR)/4_cts.odb $(COMMON_TCL) $(SDC_FILES) $(STAGE_DIR)/route.tcl
+FINISH_INPUTS    = $(BUILD_DIR)/5_route.odb $(COMMON_TCL) $(SDC_FILES) $(STAGE_DIR)/finish.tcl \
+                   scripts/layout_picture.py
+
+# ------------------------------------------------------------------------------
+# Content stamps
+# ------------------------------------------------------------------------------
+
+# A stamp holds the hashes of a stage's inputs and is rewritten only when they
+# change, so a stage reruns on new content and never on a new date alone.
+define update_stamp
+	@mkdir -p $(STAMP_DIR)
+	@sha256sum $(2) > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+# Runs a tool with its log, and records the elapsed time in the log
+define run_logged
+	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
+	@echo "$(1): $(2)"
+	@start=$$(date +%s); \
+	$(2) > $(LOG_DIR)/$(1).log 2>&1; status=$$?; \
+	echo "elapsed_seconds $$(( $$(date +%s) - start ))" >> $(LOG_DIR)/$(1).log; \
+	if [ $$status -ne 0 ]; then tail -20 $(LOG_DIR)/$(1).log; exit $$status; fi
+endef
+
+.PHONY: all synth floorplan place cts route finish gds check-floorplan picture \
+        early ci signoff clean FORCE
+
+all: cts
+
+synth:     $(BUILD_DIR)/1_synth.v
+floorplan: $(BUILD_DIR)/2_floorplan.odb
+place:     $(BUILD_DIR)/3_place.odb
+cts:       $(BUILD_DIR)/4_cts.odb
+route:     $(BUILD_DIR)/5_route.odb
+finish:    $(BUILD_DIR)/6_final.odb
+gds:       $(BUILD_DIR)/6_final.gds
+
+# ------------------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------------------
+
+$(STAMP_DIR)/synth.sum: $(SYNTH_INPUTS) FORCE
+	$(call update_stamp,$@,$(SYNTH_INPUTS))
+
+$(BUILD_DIR)/1_synth.v: $(STAMP_DIR)/synth.sum
+	$(call run_logged,1_synth,$(YOSYS) -c $(STAGE_DIR)/synth.tcl)
+
+$(STAMP_DIR)/scan.sum: $(SCAN_INPUTS) FORCE
+	$(call update_stamp,$@,$(SCAN_INPUTS))
+
+$(BUILD_DIR)/2_1_scan.odb: $(STAMP_DIR)/scan.sum
+	$(call run_logged,2_1_scan,$(OPENROAD) $(STAGE_DIR)/scan.tcl)
+
+$(STAMP_DIR)/floorplan.sum: $(FLOORPLAN_INPUTS) FORCE
+	$(call update_stamp,$@,$(FLOORPLAN_INPUTS))
+
+$(BUILD_DIR)/2_2_floorplan.odb: $(STAMP_DIR)/floorplan.sum
+	$(call run_logged,2_2_floorplan,$(OPENROAD) $(STAGE_DIR)/floorplan.tcl)
+
+$(STAMP_DIR)/pdn.sum: $(PDN_INPUTS) FORCE
+	$(call update_stamp,$@,$(PDN_INPUTS))
+
+$(BUILD_DIR)/2_floorplan.odb: $(STAMP_DIR)/pdn.sum
+	$(call run_logged,2_3_pdn,$(OPENROAD) $(STAGE_DIR)/pdn.tcl)
+
+$(STAMP_DIR)/place.sum: $(PLACE_INPUTS) FORCE
+	$(call update_stamp,$@,$(PLACE_INPUTS))
+
+$(BUILD_DIR)/3_place.odb: $(STAMP_DIR)/place.sum
+	$(call run_logged,3_place,$(OPENROAD) $(STAGE_DIR)/place.tcl)
+
+$(STAMP_DIR)/cts.sum: $(CTS_INPUTS) FORCE
+	$(call update_stamp,$@,$(CTS_INPUTS))
+
+$(BUILD_DIR)/4_cts.odb: $(STAMP_DIR)/cts.sum
+	$(call run_logged,4_cts,$(OPENROAD) $(STAGE_DIR)/clock.tcl)
+
+$(STAMP_DIR)/route.sum: $(ROUTE_INPUTS) FORCE
+	$(call update_stamp,$@,$(ROUTE_INPUTS))
+
+$(BUILD_DIR)/5_route.odb: $(STAMP_DIR)/route.sum
+	$(call run_logged,5_route,$(OPENROAD) $(STAGE_DIR)/route.tcl)
+
+$(STAMP_DIR)/finish.sum: $(FINISH_INPUTS) FORCE
+	$(call update_stamp,$@,$(FINISH_INPUTS))
+
+$(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds &: $(STAMP_DIR)/finish.sum
+	$(call run_logged,6_finish,$(OPENROAD) $(STAGE_DIR)/finish.tcl)
+
+# ------------------------------------------------------------------------------
+# Checks and pictures
+# ------------------------------------------------------------------------------
+
+CHECK_ODB     ?= $(BUILD_DIR)/3_place.odb
+PICTURE_STAGE ?= 3_place
+
+check-floorplan: $(CHECK_ODB)
+	CHECK_ODB=$(CHECK_ODB) $(OPENROAD) scripts/check_floorplan.tcl
+
+picture: $(BUILD_DIR)/$(PICTURE_STAGE).odb
+	PICTURE_STAGE=$(PICTURE_STAGE) $(OPENROAD) scripts/layout_picture.tcl
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+early: $(BUILD_DIR)/3_place.odb
+	signoff run signoff/blumenau_chip.toml -j $(NUM_CORES) --early $< --out build/signoff/blumenau_chip.early
+
+ci: place
+	python3 model/test_model.py
+	signoff run signoff/blumenau_chip.toml -j $(NUM_CORES) --only lock,design,bench,mutants \
+	    --out build/signoff/blumenau_chip.ci
+	CHECK_ODB=$(BUILD_DIR)/3_place.odb $(OPENROAD) scripts/check_floorplan.tcl
+	signoff run signoff/blumenau_chip.toml -j $(NUM_CORES) --early $(BUILD_DIR)/3_place.odb \
+	    --out build/signoff/blumenau_chip.early
+
+signoff: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds
+	signoff run signoff/blumenau_chip.toml -j $(NUM_CORES) --out build/signoff/blumenau_chip
+
+clean:
+	rm -rf $(BUILD_DIR)/*.odb $(BUILD_DIR)/*.v $(BUILD_DIR)/*.def $(BUILD_DIR)/*.gds \
+	    $(STAMP_DIR) $(LOG_DIR) $(REPORT_DIR)
+
+FORCE:
