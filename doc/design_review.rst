@@ -70,3 +70,13 @@ no.  failing case                                     severity  fix             
      forbids                                                    scan mode; MBIST start only after the level
                                                                 has been seen low
 ==== ================================================ ========= ============================================== ==================================
+
+4 Coverage so far
+=================
+
+The bench runs named above all pass on the current RTL (bench run in the sign-off tool, all twelve runs). Finding 7
+stays open: the trial synthesis (runs, run 01) gives lanes of about 8,000 cells, not 4,000, so no accepted lane
+count reaches 31,000 cells, and four lanes are kept for the throughput goals. Finding 8 is covered as far as
+placement: every macro is placed legally in the planned orientation (runs, run 03), and global routing has not
+been run yet. Finding 11 is covered by the early sign-off run in all five modes, whose constraint, SDC and exception
+checks pass; the full timing run in every mode has not been made yet.
