@@ -108,63 +108,93 @@ module duty_solver (
   // Multiplier pair
   // ---------------------------------------------------------------------------
 
-  // Two 16 x 9 products. Together they form one 16 x 17 product with the low
-  // byte of the second factor in the low half, and for u they take one
-  // component each.
+  // Two 16 x 9 products from gated rows. Together they form one 16 x 17
+  // product with the low byte of the second factor in the low half, and for
+  // u they take one component each.
+  function automatic logic signed [24:0] multiply(input logic signed [15:0] factor,
+                                                  input logic signed [8:0]  part);
+    logic signed [24:0] product;
+    product = '0;
+    for (int row = 0; row < 8; row++) begin
+      product = product + (part[row] ? (25'(factor) <<< row) : 25'sd0);
+    end
+    product = product + (part[8] ? ((~25'(factor)) <<< 8) + 25'sd256 : 25'sd0);
+    return product;
+  endfunction
+
+  // Both operands of every pass come from their own registers, loaded in
+  // the cycle before the pass.
   logic        [63:0] increment_q;
-  logic signed [16:0] difference_q [2];
-  logic        [14:0] reciprocal;
+  logic        [15:0] reciprocal;
+  logic signed [16:0] difference [2];
   logic signed [32:0] accumulator_q;
+  logic signed [32:0] sum;
+  logic        [8:0]  duty;
   logic        [8:0]  duty_q;
-  logic signed [15:0] factor_low;
-  logic signed [15:0] factor_high;
-  logic signed [8:0]  part_low;
-  logic signed [8:0]  part_high;
+  logic        [15:0] factor_low_q;
+  logic        [15:0] factor_high_q;
+  logic        [8:0]  part_low_q;
+  logic        [8:0]  part_high_q;
+  logic        [15:0] factor_low_next;
+  logic        [15:0] factor_high_next;
+  logic        [8:0]  part_low_next;
+  logic        [8:0]  part_high_next;
   logic signed [24:0] low;
   logic signed [24:0] high;
   logic signed [24:0] low_q;
   logic signed [24:0] high_q;
 
-  assign reciprocal = duty_word[30:16];
+  assign reciprocal = {1'b0, duty_word[30:16]};
 
-  // The phases are one-hot, so the operands are an AND-OR of the sources
-  logic pass_dot_alpha;
-  logic pass_dot_beta;
-  logic pass_low_word;
-  logic pass_high_word;
-  logic pass_increment_ab;
-  logic pass_increment_xy;
+  // ref2 - base1 follows the broadcast
+  assign difference[0] = 17'(signed'(ref2_i[15:0])) - 17'(signed'(base1_i[15:0]));
+  assign difference[1] = 17'(signed'(ref2_i[31:16])) - 17'(signed'(base1_i[31:16]));
 
-  assign pass_dot_alpha    = win_valid_i;
-  assign pass_dot_beta     = phase_q[1];
-  assign pass_low_word     = phase_q[3];
-  assign pass_high_word    = phase_q[4];
-  assign pass_increment_ab = phase_q[7];
-  assign pass_increment_xy = phase_q[8];
+  // Passes: phase 1 d_alpha * (ref2 - base1)_alpha, phase 2 the beta term,
+  // phases 4 and 5 R times the low and high half of the dot product, phases
+  // 8 and 9 the duty times d.
+  always_comb begin
+    factor_low_next  = '0;
+    factor_high_next = '0;
+    if (win_valid_i) begin
+      factor_low_next  = win_increment_i[15:0];
+      factor_high_next = win_increment_i[15:0];
+    end else if (phase_q[1]) begin
+      factor_low_next  = increment_q[31:16];
+      factor_high_next = increment_q[31:16];
+    end else if (phase_q[3] || phase_q[4]) begin
+      factor_low_next  = reciprocal;
+      factor_high_next = reciprocal;
+    end else if (phase_q[7]) begin
+      factor_low_next  = increment_q[15:0];
+      factor_high_next = increment_q[31:16];
+    end else if (phase_q[8]) begin
+      factor_low_next  = increment_q[47:32];
+      factor_high_next = increment_q[63:48];
+    end
 
-  assign factor_low  = ({16{pass_dot_alpha}} & win_increment_i[15:0])
-                     | ({16{pass_dot_beta}} & increment_q[31:16])
-                     | ({16{pass_low_word | pass_high_word}} & {1'b0, reciprocal})
-                     | ({16{pass_increment_ab}} & increment_q[15:0])
-                     | ({16{pass_increment_xy}} & increment_q[47:32]);
-  assign factor_high = ({16{pass_dot_alpha}} & win_increment_i[15:0])
-                     | ({16{pass_dot_beta}} & increment_q[31:16])
-                     | ({16{pass_low_word | pass_high_word}} & {1'b0, reciprocal})
-                     | ({16{pass_increment_ab}} & increment_q[31:16])
-                     | ({16{pass_increment_xy}} & increment_q[63:48]);
-  assign part_low    = ({9{pass_dot_alpha}} & {1'b0, difference_q[0][7:0]})
-                     | ({9{pass_dot_beta}} & {1'b0, difference_q[1][7:0]})
-                     | ({9{pass_low_word}} & {1'b0, accumulator_q[7:0]})
-                     | ({9{pass_high_word}} & {1'b0, accumulator_q[23:16]})
-                     | ({9{pass_increment_ab | pass_increment_xy}} & {1'b0, duty_q[7:0]});
-  assign part_high   = ({9{pass_dot_alpha}} & difference_q[0][16:8])
-                     | ({9{pass_dot_beta}} & difference_q[1][16:8])
-                     | ({9{pass_low_word}} & {1'b0, accumulator_q[15:8]})
-                     | ({9{pass_high_word}} & accumulator_q[32:24])
-                     | ({9{pass_increment_ab | pass_increment_xy}} & {1'b0, duty_q[7:0]});
+    part_low_next  = {1'b0, difference[0][7:0]};
+    part_high_next = difference[0][16:8];
+    if (phase_q[1]) begin
+      part_low_next  = {1'b0, difference[1][7:0]};
+      part_high_next = difference[1][16:8];
+    end else if (phase_q[3]) begin
+      part_low_next  = {1'b0, sum[7:0]};
+      part_high_next = {1'b0, sum[15:8]};
+    end else if (phase_q[4]) begin
+      part_low_next  = {1'b0, accumulator_q[23:16]};
+      part_high_next = accumulator_q[32:24];
+    end else if (phase_q[7]) begin
+      part_low_next  = {1'b0, duty[7:0]};
+      part_high_next = {1'b0, duty[7:0]};
+    end else if (phase_q[8]) begin
+      part_low_next  = {1'b0, duty_q[7:0]};
+      part_high_next = {1'b0, duty_q[7:0]};
+    end
+  end
 
-  assign low  = factor_low * part_low;
-  assign high = factor_high * part_high;
+  assign low  = multiply(factor_low_q, part_low_q);
+  assign high = multiply(factor_high_q, part_high_q);
 
   // ---------------------------------------------------------------------------
   // Dot product, duty and increment
@@ -172,10 +202,10 @@ module duty_solver (
 
   logic signed [32:0] product;
   logic signed [25:0] quotient;
-  logic        [8:0]  duty;
   logic               full_duty;
 
   assign product  = 33'(low_q) + (33'(high_q) <<< 8);
+  assign sum      = accumulator_q + product;
   assign quotient = 26'(accumulator_q >>> 7);
 
   // q = (R * dot) >>> 23 with dot = c1 * 2^16 + c0 is (R * c1 + ((R * c0) >>> 16)) >>> 7
@@ -199,22 +229,20 @@ module duty_solver (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      difference_q[0] <= '0;
-      difference_q[1] <= '0;
-      increment_q     <= '0;
-      c1_q            <= '0;
-      c2_q            <= '0;
-      cost_q          <= '0;
-      low_q           <= '0;
-      high_q          <= '0;
-      accumulator_q   <= '0;
-      duty_q          <= '0;
-      applied_q       <= '0;
+      increment_q   <= '0;
+      c1_q          <= '0;
+      c2_q          <= '0;
+      cost_q        <= '0;
+      factor_low_q  <= '0;
+      factor_high_q <= '0;
+      part_low_q    <= '0;
+      part_high_q   <= '0;
+      low_q         <= '0;
+      high_q        <= '0;
+      accumulator_q <= '0;
+      duty_q        <= '0;
+      applied_q     <= '0;
     end else begin
-      // ref2 - base1 follows the broadcast
-      difference_q[0] <= 17'(signed'(ref2_i[15:0])) - 17'(signed'(base1_i[15:0]));
-      difference_q[1] <= 17'(signed'(ref2_i[31:16])) - 17'(signed'(base1_i[31:16]));
-
       if (win_valid_i) begin
         increment_q <= win_increment_i;
         c1_q        <= win_c1_i;
@@ -222,34 +250,38 @@ module duty_solver (
         cost_q      <= win_cost_i;
       end
 
-      low_q  <= low;
-      high_q <= high;
+      factor_low_q  <= factor_low_next;
+      factor_high_q <= factor_high_next;
+      part_low_q    <= part_low_next;
+      part_high_q   <= part_high_next;
+      low_q         <= low;
+      high_q        <= high;
 
       // Dot product, then (R * c0) >>> 16 and the sum before the shift by 7
-      if (phase_q[1]) begin
+      if (phase_q[2]) begin
         accumulator_q <= product;
-      end else if (phase_q[2]) begin
-        accumulator_q <= accumulator_q + product;
-      end else if (phase_q[4]) begin
-        accumulator_q <= product >>> 16;
+      end else if (phase_q[3]) begin
+        accumulator_q <= sum;
       end else if (phase_q[5]) begin
-        accumulator_q <= accumulator_q + product;
+        accumulator_q <= product >>> 16;
+      end else if (phase_q[6]) begin
+        accumulator_q <= sum;
       end
 
-      if (phase_q[6]) begin
+      if (phase_q[7]) begin
         duty_q <= duty;
       end
 
-      // u = (duty * d) >>> 8 for alpha and beta, then x and y. The halves
-      // take the duty as {0, duty[7:0]}, which is exact below 256, and a duty
-      // of 256 gives u = d.
+      // u = (duty * d) >>> 8 for alpha and beta, then x and y, straight from
+      // the multipliers. The halves take the duty as {0, duty[7:0]}, which is
+      // exact below 256, and a duty of 256 gives u = d.
       if (phase_q[8]) begin
-        applied_q[15:0]  <= full_duty ? increment_q[15:0] : low_q[23:8];
-        applied_q[31:16] <= full_duty ? increment_q[31:16] : high_q[23:8];
+        applied_q[15:0]  <= full_duty ? increment_q[15:0] : low[23:8];
+        applied_q[31:16] <= full_duty ? increment_q[31:16] : high[23:8];
       end
       if (phase_q[9]) begin
-        applied_q[47:32] <= full_duty ? increment_q[47:32] : low_q[23:8];
-        applied_q[63:48] <= full_duty ? increment_q[63:48] : high_q[23:8];
+        applied_q[47:32] <= full_duty ? increment_q[47:32] : low[23:8];
+        applied_q[63:48] <= full_duty ? increment_q[63:48] : high[23:8];
       end
     end
   end

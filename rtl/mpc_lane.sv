@@ -67,28 +67,25 @@ module mpc_lane #(
     return result;
   endfunction
 
-  // Sum of two squares from folded partial products. A negative value enters
-  // as its ones' complement v, and (v + 1)^2 = v^2 + 2v + 1 adds one row.
-  function automatic logic [19:0] square_sum(input logic [9:0] first, input logic [9:0] second);
-    logic [19:0] sum;
-    logic [19:0] row;
-    logic [9:0]  value;
+  // Square from folded partial products. The operand is a sign and the
+  // ones' complement v of a negative value, and (v + 1)^2 = v^2 + 2v + 1 adds
+  // one row.
+  function automatic logic [18:0] square(input logic [9:0] value);
+    logic [18:0] sum;
+    logic [18:0] row;
     logic [8:0]  magnitude;
-    sum = '0;
-    for (int operand = 0; operand < 2; operand++) begin
-      value     = (operand == 0) ? first : second;
-      magnitude = value[8:0] ^ {9{value[9]}};
-      for (int i = 0; i < 9; i++) begin
-        row        = '0;
-        row[2 * i] = magnitude[i];
-        for (int j = i + 1; j < 9; j++) begin
-          row[i + j + 1] = magnitude[i] & magnitude[j];
-        end
-        sum = sum + row;
+    magnitude = value[8:0];
+    sum       = '0;
+    for (int i = 0; i < 9; i++) begin
+      row        = '0;
+      row[2 * i] = magnitude[i];
+      for (int j = i + 1; j < 9; j++) begin
+        row[i + j + 1] = magnitude[i] & magnitude[j];
       end
-      row = value[9] ? {10'd0, magnitude, 1'b1} : 20'd0;
       sum = sum + row;
     end
+    row = value[9] ? {9'd0, magnitude, 1'b1} : 19'd0;
+    sum = sum + row;
     return sum;
   endfunction
 
@@ -109,9 +106,9 @@ module mpc_lane #(
     .clk_o         (datapath_clk)
   );
 
-  // Broadcast terms that feed the multipliers and the step-1 adder are taken
-  // into local registers, so that the broadcast wires stay out of those paths.
-  // They load at the broadcast and hold because the broadcast does.
+  // Broadcast terms are taken into local registers, so that the broadcast
+  // wires stay out of the arithmetic paths. They load at the broadcast and
+  // hold because the broadcast does.
   logic [15:0] model_ab_q;
   logic [15:0] model_xy_q;
   logic [31:0] emf_q;
@@ -149,7 +146,7 @@ module mpc_lane #(
   logic       request_host;
   logic       request_group_start;
   logic       request_pick;
-  logic       request_parity;
+  logic       request_advance;
   logic [5:0] request_column;
   logic [7:0] request_addr;
 
@@ -161,7 +158,7 @@ module mpc_lane #(
 
   assign request_group_start = (column_q == 6'd0) & (group_q != 5'(GROUPS - 1));
   assign request_pick        = (column_q == pick_q[5:0]) & ~pick_q[6];
-  assign request_parity      = request_stream & group_q[0];
+  assign request_advance     = request_stream & (column_q == 6'd0) & (group_q != 5'd0);
 
   always_comb begin
     if (request_first) begin
@@ -257,29 +254,29 @@ module mpc_lane #(
   logic [3:1] stream_read_q;
   logic [2:1] group_start_q;
   logic [3:1] pick_read_q;
-  logic [3:1] parity_read_q;
+  logic [3:1] advance_read_q;
   logic [3:1] reread_read_q;
   logic [3:1] host_read_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      first_read_q  <= '0;
-      second_read_q <= '0;
-      stream_read_q <= '0;
-      group_start_q <= '0;
-      pick_read_q   <= '0;
-      parity_read_q <= '0;
-      reread_read_q <= '0;
-      host_read_q   <= '0;
+      first_read_q   <= '0;
+      second_read_q  <= '0;
+      stream_read_q  <= '0;
+      group_start_q  <= '0;
+      pick_read_q    <= '0;
+      advance_read_q <= '0;
+      reread_read_q  <= '0;
+      host_read_q    <= '0;
     end else begin
-      first_read_q  <= {first_read_q[2:1], request_first} & {3{run_i}};
-      second_read_q <= {second_read_q[2:1], request_second} & {3{run_i}};
-      stream_read_q <= {stream_read_q[2:1], request_stream} & {3{run_i}};
-      group_start_q <= {group_start_q[1], request_group_start};
-      pick_read_q   <= {pick_read_q[2:1], request_pick};
-      parity_read_q <= {parity_read_q[2:1], request_parity};
-      reread_read_q <= {reread_read_q[2:1], request_reread} & {3{run_i}};
-      host_read_q   <= {host_read_q[2:1], request_host};
+      first_read_q   <= {first_read_q[2:1], request_first} & {3{run_i}};
+      second_read_q  <= {second_read_q[2:1], request_second} & {3{run_i}};
+      stream_read_q  <= {stream_read_q[2:1], request_stream} & {3{run_i}};
+      group_start_q  <= {group_start_q[1], request_group_start};
+      pick_read_q    <= {pick_read_q[2:1], request_pick};
+      advance_read_q <= {advance_read_q[2:1], request_advance} & {3{run_i}};
+      reread_read_q  <= {reread_read_q[2:1], request_reread} & {3{run_i}};
+      host_read_q    <= {host_read_q[2:1], request_host};
     end
   end
 
@@ -296,28 +293,26 @@ module mpc_lane #(
     logic       load_state;
     logic       load_error;
     logic [1:0] state_index;
-    logic       multiply_state;
-    logic       multiply_error;
-    logic       multiply_low;
-    logic [1:0] error_index;
     logic       factor_model;
     logic       factor_high;
     logic       factor_xy;
     logic       factor_weight;
     logic       factor_error;
+    logic       term_error;
+    logic       term_scaled;
+    logic       term_product;
+    logic [1:0] error_index;
     logic       load_accumulator;
-    logic       low_step;
-    logic       clear_addend;
-    logic       offset_alpha;
-    logic       offset_beta;
-    logic       product_shift;
+    logic       start_addend;
+    logic       shift_addend;
     logic       write_base;
     logic [1:0] base_index;
     logic       write_cost;
   } step_control_t;
 
-  // Step-1 schedule. A pass at time t is summed at t + 1. The base of step 2
-  // is sat16((hi + (lo >>> 8) + (e2 << 6)) >>> 6) and the cost of step 1 is
+  // Step-1 schedule. The operands loaded at time t are multiplied at t + 1
+  // and the product is summed at t + 2. The base of step 2 is
+  // sat16((hi + ((lo + (e2 << 14)) >>> 8)) >>> 6) and the cost of step 1 is
   // (w ea^2 + w eb^2 + 4 ex^2 + 4 ey^2) >> 2.
   function automatic step_control_t step_decode(input logic [4:0] step_time, input logic with_cost);
     step_control_t control;
@@ -330,37 +325,62 @@ module mpc_lane #(
     control.load_error = (step_time <= 5'd7) & step_time[0];
 
     // A_j * x2_j in two passes, low byte of A_j first
-    if (step_time >= 5'd1 && step_time <= 5'd8) begin
-      control.multiply_state = 1'b1;
-      control.factor_model   = 1'b1;
-      control.factor_high    = ~step_time[0];
-      control.factor_xy      = (step_time >= 5'd5);
+    if (step_time <= 5'd7) begin
+      control.factor_model = 1'b1;
+      control.factor_high  = step_time[0];
+      control.factor_xy    = (step_time >= 5'd4);
     end
 
+    // w ea and w eb, then their products with ea and eb, then 4 ex ex and
+    // 4 ey ey
     case (step_time)
-      5'd2, 5'd4, 5'd6, 5'd8: begin
-        control.load_accumulator = 1'b1;
-        control.low_step         = 1'b1;
-        control.clear_addend     = 1'b1;
+      5'd8: begin
+        control.term_error    = 1'b1;
+        control.factor_weight = 1'b1;
+        control.error_index   = 2'd0;
       end
-      5'd3: begin
-        control.load_accumulator = 1'b1;
-        control.offset_alpha     = 1'b1;
+      5'd9: begin
+        control.term_error    = 1'b1;
+        control.factor_weight = 1'b1;
+        control.error_index   = 2'd1;
       end
-      5'd5: begin
-        control.load_accumulator = 1'b1;
-        control.offset_beta      = 1'b1;
-      end
-      5'd7, 5'd9, 5'd13: begin
-        control.load_accumulator = 1'b1;
+      5'd10: begin
+        control.term_product = 1'b1;
+        control.factor_error = 1'b1;
+        control.error_index  = 2'd0;
       end
       5'd11: begin
-        control.load_accumulator = 1'b1;
-        control.clear_addend     = 1'b1;
+        control.term_product = 1'b1;
+        control.factor_error = 1'b1;
+        control.error_index  = 2'd1;
       end
-      5'd14, 5'd15: begin
+      5'd12: begin
+        control.term_error   = 1'b1;
+        control.term_scaled  = 1'b1;
+        control.factor_error = 1'b1;
+        control.error_index  = 2'd2;
+      end
+      5'd13: begin
+        control.term_error   = 1'b1;
+        control.term_scaled  = 1'b1;
+        control.factor_error = 1'b1;
+        control.error_index  = 2'd3;
+      end
+      default: begin
+      end
+    endcase
+
+    case (step_time)
+      5'd2, 5'd4, 5'd6, 5'd8, 5'd12: begin
         control.load_accumulator = 1'b1;
-        control.product_shift    = 1'b1;
+        control.start_addend     = 1'b1;
+      end
+      5'd3, 5'd5, 5'd7, 5'd9: begin
+        control.load_accumulator = 1'b1;
+        control.shift_addend     = 1'b1;
+      end
+      5'd13, 5'd14, 5'd15: begin
+        control.load_accumulator = 1'b1;
       end
       default: begin
       end
@@ -369,41 +389,6 @@ module mpc_lane #(
     case (step_time)
       5'd4, 5'd6, 5'd8, 5'd10: begin
         control.write_base = 1'b1;
-      end
-      default: begin
-      end
-    endcase
-
-    case (step_time)
-      5'd9: begin
-        control.multiply_error = 1'b1;
-        control.factor_weight  = 1'b1;
-        control.error_index    = 2'd0;
-      end
-      5'd10: begin
-        control.multiply_low = 1'b1;
-        control.factor_error = 1'b1;
-        control.error_index  = 2'd0;
-      end
-      5'd11: begin
-        control.multiply_error = 1'b1;
-        control.factor_weight  = 1'b1;
-        control.error_index    = 2'd1;
-      end
-      5'd12: begin
-        control.multiply_low = 1'b1;
-        control.factor_error = 1'b1;
-        control.error_index  = 2'd1;
-      end
-      5'd13: begin
-        control.multiply_error = 1'b1;
-        control.factor_error   = 1'b1;
-        control.error_index    = 2'd2;
-      end
-      5'd14: begin
-        control.multiply_error = 1'b1;
-        control.factor_error   = 1'b1;
-        control.error_index    = 2'd3;
       end
       5'd16: begin
         control.write_cost = with_cost;
@@ -426,7 +411,8 @@ module mpc_lane #(
   logic [4:0]    step_time_next;
   logic          step_cost_q;
   logic          step_cost_next;
-  logic          step_bank_q;
+  logic          step_current_q;
+  step_control_t step_next;
   step_control_t step_q;
 
   assign load_pending = first_read_q[3] | second_read_q[3] | (stream_read_q[3] & pick_read_q[3]);
@@ -445,101 +431,131 @@ module mpc_lane #(
     step_on_next = step_on_next & run_i & ~start;
   end
 
-  // Controls are decoded a cycle ahead and registered
+  assign step_next = step_on_next ? step_decode(step_time_next, step_cost_next) : '0;
+
+  // Controls are decoded a cycle ahead and registered. Group 0 writes its
+  // base straight into the bank that the sweep reads.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      step_on_q   <= 1'b0;
-      step_time_q <= 5'd0;
-      step_cost_q <= 1'b0;
-      step_bank_q <= 1'b0;
-      step_q      <= '0;
+      step_on_q      <= 1'b0;
+      step_time_q    <= 5'd0;
+      step_cost_q    <= 1'b0;
+      step_current_q <= 1'b0;
+      step_q         <= '0;
     end else begin
       step_on_q   <= step_on_next;
       step_time_q <= step_time_next;
       step_cost_q <= step_cost_next;
-      step_q      <= step_on_next ? step_decode(step_time_next, step_cost_next) : '0;
+      step_q      <= step_next;
       if (step_start) begin
-        step_bank_q <= ~first_read_q[3] & ~parity_read_q[2];
+        step_current_q <= first_read_q[3];
+      end
+    end
+  end
+
+  // Components of base1, ref2 and e2 for the next step time
+  logic [15:0] step_base_q;
+  logic [15:0] step_reference_q;
+  logic [15:0] step_emf_q;
+
+  always_ff @(posedge datapath_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step_base_q      <= '0;
+      step_reference_q <= '0;
+      step_emf_q       <= '0;
+    end else begin
+      step_base_q      <= base1_i[16 * step_next.state_index +: 16];
+      step_reference_q <= step_next.state_index[1] ? 16'd0 : ref2_i[16 * step_next.state_index[0] +: 16];
+      if (step_on_next && step_time_next == 5'd2) begin
+        step_emf_q <= emf_q[15:0];
+      end else if (step_on_next && step_time_next == 5'd4) begin
+        step_emf_q <= emf_q[31:16];
+      end else begin
+        step_emf_q <= '0;
       end
     end
   end
 
   logic        [63:0] pending_q;
-  logic signed [15:0] state2_q;
+  logic signed [15:0] term_q;
+  logic signed [9:0]  factor_q;
   logic signed [9:0]  error2_q [4];
   logic signed [20:0] low_q;
   logic signed [20:0] high_q;
-  logic signed [25:0] accumulator_q;
-  logic        [15:0] base2_q [2][4];
-  logic        [23:0] cost2_q [2];
-  logic        [23:0] sweep_cost;
-  logic               pass_cost;
+  logic signed [30:0] accumulator_q;
 
-  logic        [15:0] state_base;
-  logic        [15:0] state_increment;
   logic        [16:0] state_sum;
-  logic        [15:0] state_reference;
   logic signed [9:0]  state_error;
   logic signed [9:0]  error_operand;
   logic        [15:0] model_term;
-  logic signed [15:0] multiplicand;
-  logic signed [9:0]  multiplier;
-  logic signed [25:0] addend;
-  logic signed [25:0] offset;
-  logic signed [25:0] step_sum;
+  logic signed [15:0] term_next;
+  logic signed [9:0]  factor_next;
+  logic signed [20:0] low_product;
+  logic signed [20:0] high_product;
+  logic signed [30:0] addend;
+  logic signed [30:0] step_sum;
 
-  // x2 = sat16(base1 + d(c1)) and its scaled error
-  assign state_base      = base1_i[16 * step_q.state_index +: 16];
-  assign state_increment = pending_q[16 * step_q.state_index +: 16];
-  assign state_sum       = {state_base[15], state_base} + {state_increment[15], state_increment};
-  assign state_reference = step_q.state_index[1] ? 16'd0 : ref2_i[16 * step_q.state_index[0] +: 16];
-  assign state_error     = 10'((17'(state2_q) - 17'(signed'(state_reference))) >>> 7);
+  // x2 = sat16(base1 + d(c1)) and its scaled error. The held increment
+  // shifts down by one component at each x2.
+  assign state_sum   = {step_base_q[15], step_base_q} + {pending_q[15], pending_q[15:0]};
+  assign state_error = 10'((17'(term_q) - 17'(signed'(step_reference_q))) >>> 7);
 
-  // Multiplier operands
+  // Operands of the next pass
   assign error_operand = error2_q[step_q.error_index];
   assign model_term    = step_q.factor_xy ? model_xy_q : model_ab_q;
 
   always_comb begin
-    multiplicand = '0;
-    if (step_q.multiply_state) begin
-      multiplicand = state2_q;
-    end else if (step_q.multiply_error) begin
-      multiplicand = 16'(error_operand);
-    end else if (step_q.multiply_low) begin
-      multiplicand = low_q[15:0];
+    term_next = term_q;
+    if (step_q.load_state) begin
+      term_next = saturate({{3{state_sum[16]}}, state_sum});
+    end else if (step_q.term_error) begin
+      term_next = step_q.term_scaled ? (16'(error_operand) <<< 2) : 16'(error_operand);
+    end else if (step_q.term_product) begin
+      term_next = low_q[15:0];
     end
 
-    multiplier = '0;
+    factor_next = '0;
     if (step_q.factor_model) begin
-      multiplier = step_q.factor_high ? {{2{model_term[15]}}, model_term[15:8]} : {2'b00, model_term[7:0]};
+      factor_next = step_q.factor_high ? {{2{model_term[15]}}, model_term[15:8]} : {2'b00, model_term[7:0]};
     end else if (step_q.factor_weight) begin
-      multiplier = {6'd0, weight_q};
+      factor_next = {6'd0, weight_q};
     end else if (step_q.factor_error) begin
-      multiplier = error_operand;
+      factor_next = error_operand;
     end
   end
 
-  // The product stays in two halves until the adder, to keep the multiplier
-  // and the carry chain of the sum in separate cycles
-  assign addend = step_q.clear_addend ? 26'sd0 : accumulator_q;
-
+  // Two 16 x 5 products from gated rows, the upper one signed. They stay
+  // apart until the accumulator, which adds them with a shift of 5.
   always_comb begin
-    offset = '0;
-    if (step_q.offset_alpha) begin
-      offset = 26'(signed'({emf_q[15:0], 6'd0}));
-    end else if (step_q.offset_beta) begin
-      offset = 26'(signed'({emf_q[31:16], 6'd0}));
+    low_product  = '0;
+    high_product = '0;
+    for (int row = 0; row < 5; row++) begin
+      low_product = low_product + (factor_q[row] ? (21'(term_q) <<< row) : 21'sd0);
+    end
+    for (int row = 0; row < 4; row++) begin
+      high_product = high_product + (factor_q[5 + row] ? (21'(term_q) <<< row) : 21'sd0);
+    end
+    high_product = high_product - (factor_q[9] ? (21'(term_q) <<< 4) : 21'sd0);
+  end
+
+  // The low pass of alpha and beta starts from e2 << 14, which is a whole
+  // multiple of the shift by 8 and needs the full 31 bits.
+  always_comb begin
+    addend = accumulator_q;
+    if (step_q.start_addend) begin
+      addend = 31'(signed'(step_emf_q)) <<< 14;
+    end else if (step_q.shift_addend) begin
+      addend = accumulator_q >>> 8;
     end
   end
 
-  assign step_sum = addend + offset
-                    + (step_q.product_shift ? (26'(low_q) <<< 2) : 26'(low_q))
-                    + (step_q.product_shift ? (26'(high_q) <<< 7) : (26'(high_q) <<< 5));
+  assign step_sum = addend + 31'(low_q) + (31'(high_q) <<< 5);
 
   always_ff @(posedge datapath_clk or negedge rst_n) begin
     if (!rst_n) begin
       pending_q     <= '0;
-      state2_q      <= '0;
+      term_q        <= '0;
+      factor_q      <= '0;
       low_q         <= '0;
       high_q        <= '0;
       accumulator_q <= '0;
@@ -549,44 +565,67 @@ module mpc_lane #(
     end else begin
       if (load_pending) begin
         pending_q <= read_data;
-      end
-      if (step_q.load_state) begin
-        state2_q <= saturate({{3{state_sum[16]}}, state_sum});
+      end else if (step_q.load_state) begin
+        pending_q <= {16'd0, pending_q[63:16]};
       end
       if (step_q.load_error) begin
         error2_q[step_q.state_index] <= state_error;
       end
-      low_q  <= multiplicand * signed'({1'b0, multiplier[4:0]});
-      high_q <= multiplicand * signed'(multiplier[9:5]);
+      term_q   <= term_next;
+      factor_q <= factor_next;
+      low_q    <= low_product;
+      high_q   <= high_product;
       if (step_q.load_accumulator) begin
-        accumulator_q <= step_q.low_step ? (step_sum >>> 8) : step_sum;
+        accumulator_q <= step_sum;
       end
     end
   end
 
-  // Base and step-1 cost banks, one per group parity
+  // Base and step-1 cost, each in the bank of the group being swept and the
+  // bank of the next group
+  logic [15:0] base_current_q [4];
+  logic [15:0] base_next_q [4];
+  logic [23:0] cost_current_q;
+  logic [23:0] cost_next_q;
+  logic [15:0] base_value;
+  logic [23:0] sweep_cost;
+  logic        pass_cost;
+  logic [2:1]  advance_q;
+
+  assign base_value = saturate(accumulator_q[25:6]);
+
+  // The current bank holds base1 for the pass of d(c1) of group 0 through
+  // the sweep pipeline, which gives the step-1 cost of group 0. The next bank
+  // moves into the current one just ahead of the first word of its group.
   always_ff @(posedge datapath_clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int bank = 0; bank < 2; bank++) begin
-        cost2_q[bank] <= '0;
-        for (int component = 0; component < 4; component++) begin
-          base2_q[bank][component] <= '0;
-        end
+      cost_current_q <= '0;
+      cost_next_q    <= '0;
+      for (int component = 0; component < 4; component++) begin
+        base_current_q[component] <= '0;
+        base_next_q[component]    <= '0;
       end
     end else begin
-      // Bank 0 holds base1 for the pass of d(c1) of group 0 through the sweep
-      // pipeline, which gives the step-1 cost of group 0.
       if (start) begin
         for (int component = 0; component < 4; component++) begin
-          base2_q[0][component] <= base1_i[16 * component +: 16];
+          base_current_q[component] <= base1_i[16 * component +: 16];
         end
-      end else if (step_q.write_base) begin
-        base2_q[step_bank_q][step_q.base_index] <= saturate(accumulator_q[25:6]);
+      end else if (advance_read_q[2]) begin
+        base_current_q <= base_next_q;
+      end else if (step_q.write_base && step_current_q) begin
+        base_current_q[step_q.base_index] <= base_value;
       end
+      if (step_q.write_base && !step_current_q) begin
+        base_next_q[step_q.base_index] <= base_value;
+      end
+
       if (pass_cost) begin
-        cost2_q[0] <= sweep_cost;
-      end else if (step_q.write_cost) begin
-        cost2_q[step_bank_q] <= 24'(accumulator_q >>> 2);
+        cost_current_q <= sweep_cost;
+      end else if (advance_q[2]) begin
+        cost_current_q <= cost_next_q;
+      end
+      if (step_q.write_cost) begin
+        cost_next_q <= 24'(accumulator_q >>> 2);
       end
     end
   end
@@ -595,25 +634,23 @@ module mpc_lane #(
   // Sweep pipeline
   // ---------------------------------------------------------------------------
 
-  // Tags by stage: 1 sum, 2 errors, 3 squares, 4 cost
-  logic [4:1] score_valid_q;
-  logic [4:1] pass_q;
-  logic [3:1] parity_q;
+  // Tags by stage: 1 sum, 2 errors, 3 squares, 4 partial sums, 5 cost
+  logic [5:1] score_valid_q;
+  logic [5:1] pass_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       score_valid_q <= '0;
       pass_q        <= '0;
-      parity_q      <= '0;
+      advance_q     <= '0;
     end else begin
-      score_valid_q <= {score_valid_q[3:1], stream_read_q[3] | first_read_q[3]} & {4{run_i}};
-      pass_q        <= {pass_q[3:1], first_read_q[3]};
-      parity_q      <= {parity_q[2:1], parity_read_q[3]};
+      score_valid_q <= {score_valid_q[4:1], stream_read_q[3] | first_read_q[3]} & {5{run_i}};
+      pass_q        <= {pass_q[4:1], first_read_q[3]};
+      advance_q     <= {advance_q[1], advance_read_q[3]} & {2{run_i}};
     end
   end
 
   // Step-2 state x3 = sat16(b + d(c2))
-  logic [15:0] sweep_base [4];
   logic [15:0] sweep_state [4];
   logic [15:0] state3_alpha_q;
   logic [15:0] state3_beta_q;
@@ -622,42 +659,49 @@ module mpc_lane #(
 
   always_comb begin
     for (int component = 0; component < 4; component++) begin
-      sweep_base[component]  = base2_q[parity_read_q[3]][component];
-      sweep_state[component] = saturate(20'(signed'(sweep_base[component]))
+      sweep_state[component] = saturate(20'(signed'(base_current_q[component]))
                                         + 20'(signed'(read_data[16 * component +: 16])));
     end
   end
 
-  // Scaled errors
-  logic [31:0]        sweep_reference;
-  logic signed [9:0]  error3_alpha_q;
-  logic signed [9:0]  error3_beta_q;
-  logic signed [8:0]  error3_x_q;
-  logic signed [8:0]  error3_y_q;
+  // Scaled errors as sign and ones' complement, ref2 for the pass
+  logic [31:0] reference_q;
+  logic [9:0]  error3_alpha;
+  logic [9:0]  error3_beta;
+  logic [9:0]  error3_alpha_q;
+  logic [9:0]  error3_beta_q;
+  logic [8:0]  error3_x_q;
+  logic [8:0]  error3_y_q;
 
-  assign sweep_reference = pass_q[1] ? ref2_i : ref3_i;
+  assign error3_alpha = 10'((17'(signed'(state3_alpha_q)) - 17'(signed'(reference_q[15:0]))) >>> 7);
+  assign error3_beta  = 10'((17'(signed'(state3_beta_q)) - 17'(signed'(reference_q[31:16]))) >>> 7);
 
-  // Squares
-  logic [19:0] square_ab;
-  logic [17:0] square_xy;
-  logic [19:0] square_ab_q;
-  logic [17:0] square_xy_q;
+  // Squares, those of the 9-bit x-y errors in 17 bits
+  logic [18:0] square_alpha_q;
+  logic [18:0] square_beta_q;
+  logic [16:0] square_x_q;
+  logic [16:0] square_y_q;
 
-  // The x-y errors are 9 bits, so their squares sum to 18 bits
-  assign square_ab = square_sum(error3_alpha_q, error3_beta_q);
-  assign square_xy = 18'(square_sum(10'(error3_x_q), 10'(error3_y_q)));
-
-  // Weighted sum with the step-1 cost
+  // Partial sums, the step-1 cost with the x-y squares
   logic [23:0] sweep_cost2;
+  logic [19:0] square_ab_q;
+  logic [23:0] partial_q;
+
+  assign sweep_cost2 = pass_q[3] ? 24'd0 : cost_current_q;
+
+  // Weighted sum, the weight as four gated rows
   logic [25:0] sweep_total;
   logic [23:0] cost_q;
 
-  assign sweep_cost2 = pass_q[3] ? 24'd0 : cost2_q[parity_q[3]];
-  assign sweep_total = 26'(weight_q) * 26'(square_ab_q)
-                       + (26'(square_xy_q) << 2)
-                       + (26'(sweep_cost2) << 2);
-  assign sweep_cost  = 24'(sweep_total >> 2);
-  assign pass_cost   = score_valid_q[3] & pass_q[3];
+  always_comb begin
+    sweep_total = 26'(partial_q) << 2;
+    for (int row = 0; row < 4; row++) begin
+      sweep_total = sweep_total + (weight_q[row] ? (26'(square_ab_q) << row) : 26'd0);
+    end
+  end
+
+  assign sweep_cost = 24'(sweep_total >> 2);
+  assign pass_cost  = score_valid_q[4] & pass_q[4];
 
   always_ff @(posedge datapath_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -665,24 +709,34 @@ module mpc_lane #(
       state3_beta_q  <= '0;
       state3_x_q     <= '0;
       state3_y_q     <= '0;
+      reference_q    <= '0;
       error3_alpha_q <= '0;
       error3_beta_q  <= '0;
       error3_x_q     <= '0;
       error3_y_q     <= '0;
+      square_alpha_q <= '0;
+      square_beta_q  <= '0;
+      square_x_q     <= '0;
+      square_y_q     <= '0;
       square_ab_q    <= '0;
-      square_xy_q    <= '0;
+      partial_q      <= '0;
       cost_q         <= '0;
     end else begin
       state3_alpha_q <= sweep_state[0];
       state3_beta_q  <= sweep_state[1];
       state3_x_q     <= sweep_state[2][15:7];
       state3_y_q     <= sweep_state[3][15:7];
-      error3_alpha_q <= 10'((17'(signed'(state3_alpha_q)) - 17'(signed'(sweep_reference[15:0]))) >>> 7);
-      error3_beta_q  <= 10'((17'(signed'(state3_beta_q)) - 17'(signed'(sweep_reference[31:16]))) >>> 7);
-      error3_x_q     <= state3_x_q;
-      error3_y_q     <= state3_y_q;
-      square_ab_q    <= square_ab;
-      square_xy_q    <= square_xy;
+      reference_q    <= first_read_q[3] ? ref2_i : ref3_i;
+      error3_alpha_q <= {error3_alpha[9], error3_alpha[8:0] ^ {9{error3_alpha[9]}}};
+      error3_beta_q  <= {error3_beta[9], error3_beta[8:0] ^ {9{error3_beta[9]}}};
+      error3_x_q     <= {state3_x_q[8], state3_x_q[7:0] ^ {8{state3_x_q[8]}}};
+      error3_y_q     <= {state3_y_q[8], state3_y_q[7:0] ^ {8{state3_y_q[8]}}};
+      square_alpha_q <= square(error3_alpha_q);
+      square_beta_q  <= square(error3_beta_q);
+      square_x_q     <= 17'(square({error3_x_q[8], 1'b0, error3_x_q[7:0]}));
+      square_y_q     <= 17'(square({error3_y_q[8], 1'b0, error3_y_q[7:0]}));
+      square_ab_q    <= 20'(square_alpha_q) + 20'(square_beta_q);
+      partial_q      <= 24'(square_x_q) + 24'(square_y_q) + sweep_cost2;
       cost_q         <= sweep_cost;
     end
   end
@@ -700,7 +754,7 @@ module mpc_lane #(
   logic [23:0] min_cost_q;
   logic [11:0] min_index_q;
 
-  assign scoring    = score_valid_q[4] & ~pass_q[4];
+  assign scoring    = score_valid_q[5] & ~pass_q[5];
   assign last_score = scoring & (score_c2_q == 6'd63) & (score_c1_q == 6'(LAST_C1));
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -755,6 +809,10 @@ module mpc_lane #(
   // The held increment is replaced only after step 1 has read its last part
   assert property (@(posedge clk)
                    !(load_pending && step_on_q && step_time_q < 5'd6));
+
+  // The banks move only while step 1 leaves them alone
+  assert property (@(posedge clk) !(advance_read_q[2] && step_on_q));
+  assert property (@(posedge clk) !(advance_q[2] && step_q.write_cost));
 
   // One table request a cycle
   logic [4:0] requests;
