@@ -23,11 +23,11 @@ The findings of the first review are given in the following table.
 no.  failing case                                     severity  fix                                            test or run
 ==== ================================================ ========= ============================================== ==================================
 1    A reference step of 8,000 LSB saturates every    high      Errors shifted right by 7 before squaring;     bench ``step``
-     24-bit cost, every sequence ties and              the largest cost is below 2^23 for any weight
+     24-bit cost, every sequence ties and                       the largest cost is below 2^23 for any weight
      candidate 0 is applied for ever                            (specification, section 3.4)
 2    The winner's increment reaches neither the       high      The selector re-reads the winner's word; the   bench ``workload``, ``overrun``
      delay compensation nor the duty solver                     duty solver returns the applied increment
-3    Predictions ignore rotor motion; a fixed        high      Back-EMF and reference given in the rotor      bench ``revolution``
+3    Predictions ignore rotor motion; a fixed         high      Back-EMF and reference given in the rotor      bench ``revolution``
      stationary back-EMF reverses in 50 samples                 frame and rotated to each step's angle
 4    Step 1 of groups with c1 of 57 or more is late   medium    Step-1 unit works two groups ahead             bench ``workload`` (eval_cycles,
                                                                                                                winners with c1 >= 57)
@@ -37,7 +37,7 @@ no.  failing case                                     severity  fix             
                                                                 against the next falling edge                  jtag; bench SPI and JTAG drivers
 7    A lane of 7,000 cells makes no accepted LANES    high      10-bit squarers, sequential step-1 unit        trial synthesis, cells by unit
      reach 31,000 cells                                                                                        (runs/)
-8    The macros do not fit the columns as drawn      high      Capture row south, 256x32 tables turned,       trial floorplan and global route;
+8    The macros do not fit the columns as drawn       high      Capture row south, 256x32 tables turned,       trial floorplan and global route;
                                                                 lane bands sized from area                     floorplan check in CI
 9    Latency counted short; a lasting overrun never   high      Latency to the gate pin, period in whole pad   bench ``workload`` figures,
      recovers                                                   phases at least PERIOD_min, second overrun     bench ``overrun``

@@ -3,9 +3,9 @@
 .. BLUMENAU-MPC chip specification
 .. =============================================================================
 
-=========================
+==========================
 BLUMENAU-MPC Specification
-=========================
+==========================
 
 1 Overview
 ==========
@@ -98,15 +98,20 @@ LANES   evaluation    LAT (cycles)   shortest period sample rate
 The evaluation time counts the step-2 sweep alone. The remaining 76 cycles of ``LAT`` are budgeted in the
 following table.
 
-================================================================== ========
-phase                                                              cycles
-================================================================== ========
-decomposition end, delay compensation, step-1 base, band, broadcast 30
-step 1 of the first two groups                                     10
-drain of the lane pipelines and the selector tree                  12
-winner re-read and duty solver                                     16
-shadow load, carrier start and gate register on the pad phase      8
-================================================================== ========
+================================================================ ======== ========
+phase                                                            budget   design
+================================================================ ======== ========
+last ADC word to broadcast (decomposition, delay compensation,   30       18
+step-1 base, band)
+broadcast to the first step-2 score (step 1 of the first group)  10       20
+last step-2 score to the selector result (drain and tree)        12       7
+selector result to the decision (winner re-read, duty solver)    16       10
+decision to the gate pins (shadow load, carrier start, gate      8        8
+register on the pad phase)
+================================================================ ======== ========
+
+The design column gives the cycles of the RTL. Its sum of 63 leaves 13 cycles of the 76 unused, which the decision
+spends waiting in the shadow register for the carrier start.
 
 The latency is counted from the clock edge that registers the last ADC word to the clock edge at which
 ``gate_out`` first changes to apply the decision. At the shortest period it equals ``LAT`` exactly, because the last
@@ -428,23 +433,22 @@ level and reads its results as held data, qualified by a synchronized done bit. 
 The resets are given in the following table with their minimum lengths. Each length covers every clock, pipeline
 and handshake that the reset must clear.
 
-============== =========== =====================================================================================
-reset          minimum     effect
-============== =========== =====================================================================================
-``rst_n`` low  100 ns      Asynchronous assertion, release synchronized to ``clk`` by two flip-flops. Clears every
-                           ``clk`` register; the gate outputs go low at once. Holds the SPI toggle and the ``sck``
-                           frame logic asynchronously. After the release, the rest of a frame that was open is
-                           ignored: no word is accepted until ``spi_cs_n`` has been high. A frame that opens at or
-                           after the release is accepted, because the ``spi_cs_n`` synchronizer keeps running
-                           during the reset. Outside scan mode it does not reset the TAP. An MBIST start level that the TAP still holds is not taken as a
-                           start: a start is accepted only after the level has been seen low.
-``jtag_trst_n``
-low            100 ns      Resets the TAP and its registers alone (instruction IDCODE, scan-mode bit clear, MBIST
-                           start level low). An MBIST run in progress stops and reports not done. It must be low at
-                           power-up.
-``spi_cs_n``
-high           50 ns       Ends the SPI frame. A word not yet handed to ``clk`` is dropped.
-============== =========== =====================================================================================
+================= =========== ===================================================================================
+reset             minimum     effect
+================= =========== ===================================================================================
+``rst_n``         100 ns low  Asynchronous assertion, release synchronized to ``clk`` by two flip-flops. Clears
+                              every ``clk`` register; the gate outputs go low at once. Holds the SPI toggle and the
+                              ``sck`` frame logic asynchronously. After the release, the rest of a frame that was
+                              open is ignored: no word is accepted until ``spi_cs_n`` has been high. A frame that
+                              opens at or after the release is accepted, because the ``spi_cs_n`` synchronizer
+                              keeps running during the reset. Outside scan mode it does not reset the TAP. An MBIST
+                              start level that the TAP still holds is not taken as a start: a start is accepted
+                              only after the level has been seen low.
+``jtag_trst_n``   100 ns low  Resets the TAP and its registers alone (instruction IDCODE, scan-mode bit clear,
+                              MBIST start level low). An MBIST run in progress stops and reports not done. It must
+                              be low at power-up.
+``spi_cs_n``      50 ns high  Ends the SPI frame. A word not yet handed to ``clk`` is dropped.
+================= =========== ===================================================================================
 
 100 ns is 13 ``clk`` cycles, more than the two-stage synchronizer and the 2 ``tck`` cycles needed to hold the TAP.
 50 ns exceeds the 2-cycle synchronizer on the ``clk`` side of the SPI handshake. ``clk`` must run during ``rst_n``.
