@@ -48,3 +48,17 @@ and feeding the duty solver's multipliers from registers removed every lane and 
 the list, and timing repair then had far less to do (3,000 fewer placed cells). The hold misses before the tree are
 the SRAM data inputs, as in run 03, and are left to hold repair after the clock tree. The lane fences are still
 removed before legal placement, so 4% to 53% of each lane's cells lie inside its band.
+
+4 Checks on this database
+=========================
+
+The floorplan check (``make check-floorplan``) passed its 32 checks on this run's ``3_place.odb``. On a copy with
+the duty table turned to R0 and unfixed it failed with 8 misses, among them::
+
+    FAIL u_core.u_duty.u_table.g_macro.u_macro pins face south, not west (R0)
+    FAIL u_core.u_duty.u_table.g_macro.u_macro is not fixed (PLACED)
+    FAIL u_core.u_duty.u_table.g_macro.u_macro lies outside the core
+    check_floorplan: 8 misses in /tmp/bad_place.odb
+
+``signoff run --early`` on this run's ``3_place.odb`` passed its constrained, sdc and exceptions checks in all five
+modes (SIGNOFF PARTIAL, as every early run ends).
