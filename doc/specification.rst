@@ -441,7 +441,9 @@ reset             minimum     effect
                               ``sck`` frame logic asynchronously. After the release, the rest of a frame that was
                               open is ignored: no word is accepted until ``spi_cs_n`` has been high. A frame that
                               opens at or after the release is accepted, because the ``spi_cs_n`` synchronizer
-                              keeps running during the reset. Outside scan mode it does not reset the TAP. An MBIST
+                              keeps running during the reset. The boundary is one ``clk`` cycle wide: a frame whose
+                              ``spi_cs_n`` falls within the last ``clk`` cycle before the release counts as opening
+                              at the release. Outside scan mode it does not reset the TAP. An MBIST
                               start level that the TAP still holds is not taken as a start: a start is accepted
                               only after the level has been seen low.
 ``jtag_trst_n``   100 ns low  Resets the TAP and its registers alone (instruction IDCODE, scan-mode bit clear,
@@ -502,6 +504,21 @@ synchronizer outputs are replaced by ``rst_n``. The eight chain inputs are ``adc
 the scan-mode bit is in one of the eight chains, whose lengths differ by at most one. The chains are ordered by
 placement, with a lockup latch at every crossing between clock trees. Clock gates take scan enable on their test
 input.
+
+Synthesis maps every register to a plain flip-flop, and the flow replaces each one by a scan flip-flop before the
+floorplan. The chains are stitched after placement. One serpentine runs over the core in bands 40 um high, from the
+south, west to east and back. It is cut into eight chains of 888 or 887 flip-flops, chain ``n`` from
+``adc_data[n]`` to ``gate_out[n]``. In scan mode four clock trees exist: ``clk`` from the pad, the ``sck`` and
+``tck`` clock mux outputs, and the inverted ``tck`` branch of the ``jtag_tdo`` register. The flip-flops of each
+smaller tree are kept together in the order, so each costs at most two crossings. A crossing gets a lockup latch
+(``sg13g2_dllrq_1``, reset tied inactive) that is open while the launching clock pin is low, so the capture side
+always takes the previous bit. A falling-edge launch into a rising-edge capture already has that half period and
+gets no latch. Lockup latches add no shift stage. A chain never ends on the first stage of a synchronizer. The
+scan-mode bit has its scan enable and scan data tied low.
+
+The eight chain-end buffers stand in the RTL with their inputs tied low, so that synthesis keeps the nets to the
+gate pads, and stitching moves each input to the last element of its chain. The flow writes the chain definitions
+as a hand-off file with one line for each chain and one for each element in shift order.
 
 7.2 MBIST
 ---------

@@ -7,6 +7,7 @@ import math
 import sys
 from dataclasses import dataclass
 from dataclasses import field
+from dataclasses import replace
 from pathlib import Path
 
 import numpy as np
@@ -184,7 +185,7 @@ def coefficient_words(case):
     words[12] = pair(OFFSETS[0], OFFSETS[1])
     words[13] = pair(OFFSETS[2], OFFSETS[3])
     words[14] = pair(OFFSETS[4], OFFSETS[5])
-    words[15] = pair(A_AB, A_XY)
+    words[15] = pair(case.a_ab, case.a_xy)
     words[16] = pair(case.back_emf[0], case.back_emf[1])
     words[17] = pair(case.reference[0], case.reference[1])
     words[18] = pair(THRESHOLDS[0], THRESHOLDS[1])
@@ -209,10 +210,10 @@ def radians(angle):
 
 
 class Plant:
-    def __init__(self, state, back_emf):
+    def __init__(self, state, back_emf, a_ab, a_xy):
         self.state = np.array(state, dtype=float)
         self.back_emf = np.array(back_emf, dtype=float)
-        self.terms = np.array([A_AB, A_AB, A_XY, A_XY]) / 16384.0
+        self.terms = np.array([a_ab, a_ab, a_xy, a_xy]) / 16384.0
 
     def phase_currents(self):
         return 3.0 * DECOMPOSITION.T @ self.state
@@ -275,6 +276,8 @@ class Case:
     irq_enable: int = 0
     weight: int = 8
     dmin: int = 16
+    a_ab: int = A_AB
+    a_xy: int = A_XY
     initial: tuple = None
     ties: bool = False
     forces: dict = field(default_factory=dict)
@@ -340,7 +343,7 @@ def run_case(case):
     check_register_writes(registers)
 
     controller = model.Controller(tables, registers)
-    plant = Plant(case.initial or (0.0, 0.0, 0.0, 0.0), case.back_emf)
+    plant = Plant(case.initial or (0.0, 0.0, 0.0, 0.0), case.back_emf, case.a_ab, case.a_xy)
     generator = np.random.default_rng(case.seed)
 
     theta = 0
@@ -511,6 +514,26 @@ def check_bands(run):
     return ["checked: all four bands, %d band changes, words on and either side of each threshold" % changes]
 
 
+def check_negative(run):
+    coefficients = model.coefficient_bank(run.tables.bank)
+    assert coefficients.a_ab < 0 and coefficients.a_xy < 0
+    flipped = replace(coefficients, a_ab=-coefficients.a_ab, a_xy=-coefficients.a_xy)
+    changed = 0
+    for result in run.results:
+        increments = run.tables.increments(result.front.band)
+        costs = model.evaluate_sequences(result.front, increments, flipped)
+        if int(costs.min()) != result.total_cost:
+            changed += 1
+    assert changed == len(run.results), "a sample does not depend on the sign of A"
+    lanes = sorted(set(result.c1 % model.LANES for result in run.results))
+    assert lanes == list(range(model.LANES)), "winners not in every lane"
+    signs = set((value < 0) for result in run.results for value in result.front.base1)
+    assert signs == {False, True}, "base1 not of both signs"
+    return [
+        "checked: every winning cost changes with the sign of A, winners in every lane, base1 of both signs",
+    ]
+
+
 # =============================================================================
 # Case list
 # =============================================================================
@@ -559,6 +582,10 @@ def case_list():
             40, (0, -7000), (0, 500), 6, enc_ctrl=2, dc_link=bands_dc_link, initial=(0.0, -7000.0, 0.0, 0.0),
             seed=17,
         ), check_bands),
+        (Case(
+            "negative", "negative model terms in both planes, reference turning fast",
+            16, (0, 1500), (0, -100), 8, angle_step=700, a_ab=-6000, a_xy=-9000, seed=18,
+        ), check_negative),
     ]
 
 
@@ -607,6 +634,7 @@ def write_case(run):
         "reference d q %d %d, back-EMF d q %d %d, weight %d, dmin %d" % (
             case.reference + case.back_emf + (case.weight, case.dmin)
         ),
+        "model terms A_ab %d, A_xy %d" % (case.a_ab, case.a_xy),
         "encoder %d transitions a period (A leading B positive) of %d, ANGLE 0 at RUN" % (
             case.transitions, case.angle_step,
         ),

@@ -325,6 +325,13 @@ module blumenau_tb;
   // Tables and case registers
   // ===========================================================================
 
+  // Tables written by an earlier case of the same run. The SRAM contents are
+  // kept through rst_n, so a case rewrites only the tables that differ.
+  bit          tables_written = 0;
+  logic [63:0] written_candidates [256];
+  logic [31:0] written_sincos [256];
+  logic [31:0] written_duties [256];
+
   task automatic load_tables();
     word_queue_t words;
     word_queue_t back;
@@ -332,20 +339,31 @@ module blumenau_tb;
     int          index;
 
     // one broadcast write serves every lane
-    words = {};
-    for (int word = 0; word < 256; word++)
-      words.push_back(candidate_words[word]);
-    host::spi_write(host::address(TARGET_CANDIDATES, 12'hF00), words);
+    if (!tables_written || written_candidates != candidate_words) begin
+      words = {};
+      for (int word = 0; word < 256; word++)
+        words.push_back(candidate_words[word]);
+      host::spi_write(host::address(TARGET_CANDIDATES, 12'hF00), words);
+    end
 
-    words = {};
-    for (int word = 0; word < 256; word++)
-      words.push_back(64'(sincos_words[word]));
-    host::spi_write(host::address(TARGET_SINCOS, 0), words);
+    if (!tables_written || written_sincos != sincos_words) begin
+      words = {};
+      for (int word = 0; word < 256; word++)
+        words.push_back(64'(sincos_words[word]));
+      host::spi_write(host::address(TARGET_SINCOS, 0), words);
+    end
 
-    words = {};
-    for (int word = 0; word < 256; word++)
-      words.push_back(64'(duty_words[word]));
-    host::spi_write(host::address(TARGET_DUTY, 0), words);
+    if (!tables_written || written_duties != duty_words) begin
+      words = {};
+      for (int word = 0; word < 256; word++)
+        words.push_back(64'(duty_words[word]));
+      host::spi_write(host::address(TARGET_DUTY, 0), words);
+    end
+
+    tables_written = 1;
+    written_candidates = candidate_words;
+    written_sincos = sincos_words;
+    written_duties = duty_words;
 
     // the inactive bank, then swapped in
     words = {};
@@ -1210,6 +1228,14 @@ module blumenau_tb;
     host::jtag_sequence(128'b01101, 0, 5, tdo_bits);
     check(jtag_released(), "jtag_tdo released after an empty scan");
 
+    // Capture-IR straight to Exit1-IR updates the captured 0b0001, which is IDCODE
+    host::select_instruction(IR_BYPASS);
+    host::jtag_sequence(128'b011011, 0, 6, tdo_bits);
+    check(jtag_released(), "jtag_tdo released after an empty IR scan");
+    host::instruction = IR_IDCODE;
+    host::jtag_scan_dr(64'h0, 32, data);
+    check_equal(data[31:0], IDCODE, "IDCODE after an empty IR scan");
+
     // the scan-mode bit with test_mode high, cleared by test_mode low
     bench_pkg::test_mode_on = 1;
     test_mode = 1;
@@ -1413,6 +1439,39 @@ module blumenau_tb;
     check_equal(words[3], original[3], "rest of the frame after rst_n ignored, last word");
     check_reset_values("after rst_n in a frame");
 
+    // A frame opened 1.5 cycles before the rst_n release is open across it
+    // and must be ignored. One opened with the release must be accepted.
+    $display("%0.1f ns: frames at the rst_n release", $realtime);
+    rst_n = 0;
+    wait_ns(100.0);
+    @(posedge clk);
+    wait_ns(0.2 * clock_period_ns);
+    fork
+      host::spi_open();
+      begin
+        wait_ns(1.5 * clock_period_ns);
+        rst_n = 1;
+      end
+    join
+    host::spi_send({40'h0, 8'h02, host::address(TARGET_REGISTERS, REG_IRQ_ENABLE)}, 24);
+    host::spi_send(64'(32'(1) << STATUS_ENC_ERROR), 64);
+    host::spi_close(100.0);
+    host::expect_register(REG_IRQ_ENABLE, 32'hFFFF_FFFF, 0, "frame opened before the rst_n release");
+
+    rst_n = 0;
+    wait_ns(100.0);
+    @(posedge clk);
+    wait_ns(0.2 * clock_period_ns);
+    rst_n = 1;
+    host::spi_open();
+    host::spi_send({40'h0, 8'h02, host::address(TARGET_REGISTERS, REG_IRQ_ENABLE)}, 24);
+    host::spi_send(64'(32'(1) << STATUS_ENC_ERROR), 64);
+    host::spi_close(100.0);
+    host::expect_register(REG_IRQ_ENABLE, 32'hFFFF_FFFF, 32'(1) << STATUS_ENC_ERROR,
+                          "frame opened with the rst_n release");
+    host::write_register(REG_IRQ_ENABLE, 0);
+    host::expect_error(0, "frames at the rst_n release");
+
     // rst_n during evaluation, with bank 1 active and sticky bits set
     $display("%0.1f ns: rst_n during evaluation", $realtime);
     u_encoder.jump(30.0);
@@ -1574,6 +1633,10 @@ module blumenau_tb;
           test_workload();
         if (case_loaded && test == "overrun")
           test_overrun(tripped_at);
+
+        // negative model terms, on the tables that the bands case left
+        if (case_loaded && test == "bands")
+          run_case("negative", tripped_at);
       end
       "access":  test_access();
       "resets":  test_resets();
