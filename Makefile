@@ -27,11 +27,16 @@ COMMON_TCL = flow/common/settings.tcl flow/common/procs.tcl $(STAGE_DIR)/setup.t
 RTL_FILES  = $(wildcard design.json rtl/*.sv rtl/*.svh)
 SDC_FILES  = $(wildcard constraints/*.sdc)
 
+# The flow reads flow.sdc and what it sources, so only these stop placement
+FLOW_SDC_FILES = $(addprefix constraints/,flow.sdc clocks.sdc adc.sdc gate.sdc status.sdc \
+                 spi.sdc tap.sdc async.sdc crossings.sdc)
+
 SYNTH_INPUTS     = $(RTL_FILES) $(COMMON_TCL) $(STAGE_DIR)/synth.tcl
 SCAN_INPUTS      = $(BUILD_DIR)/1_synth.v $(COMMON_TCL) $(STAGE_DIR)/scan.tcl
 FLOORPLAN_INPUTS = $(BUILD_DIR)/2_1_scan.odb $(COMMON_TCL) $(STAGE_DIR)/floorplan.tcl
 PDN_INPUTS       = $(BUILD_DIR)/2_2_floorplan.odb $(COMMON_TCL) $(STAGE_DIR)/pdn.tcl
-PLACE_INPUTS     = $(BUILD_DIR)/2_floorplan.odb $(COMMON_TCL) $(SDC_FILES) $(STAGE_DIR)/place.tcl
+PLACE_INPUTS     = $(BUILD_DIR)/2_floorplan.odb $(COMMON_TCL) $(FLOW_SDC_FILES) $(STAGE_DIR)/place.tcl
+STITCH_INPUTS    = $(BUILD_DIR)/3_2_place.odb $(COMMON_TCL) $(FLOW_SDC_FILES) $(STAGE_DIR)/stitch.tcl
 CTS_INPUTS       = $(BUILD_DIR)/3_place.odb $(COMMON_TCL) $(SDC_FILES) $(STAGE_DIR)/clock.tcl
 ROUTE_INPUTS     = $(BUILD_DIR)/4_cts.odb $(COMMON_TCL) $(SDC_FILES) $(STAGE_DIR)/route.tcl
 FINISH_INPUTS    = $(BUILD_DIR)/5_route.odb $(COMMON_TCL) $(SDC_FILES) $(STAGE_DIR)/finish.tcl \
@@ -103,8 +108,14 @@ $(BUILD_DIR)/2_floorplan.odb: $(STAMP_DIR)/pdn.sum
 $(STAMP_DIR)/place.sum: $(PLACE_INPUTS) FORCE
 	$(call update_stamp,$@,$(PLACE_INPUTS))
 
-$(BUILD_DIR)/3_place.odb: $(STAMP_DIR)/place.sum
-	$(call run_logged,3_place,$(OPENROAD) $(STAGE_DIR)/place.tcl)
+$(BUILD_DIR)/3_2_place.odb: $(STAMP_DIR)/place.sum
+	$(call run_logged,3_2_place,$(OPENROAD) $(STAGE_DIR)/place.tcl)
+
+$(STAMP_DIR)/stitch.sum: $(STITCH_INPUTS) FORCE
+	$(call update_stamp,$@,$(STITCH_INPUTS))
+
+$(BUILD_DIR)/3_place.odb: $(STAMP_DIR)/stitch.sum
+	$(call run_logged,3_3_stitch,$(OPENROAD) $(STAGE_DIR)/stitch.tcl)
 
 $(STAMP_DIR)/cts.sum: $(CTS_INPUTS) FORCE
 	$(call update_stamp,$@,$(CTS_INPUTS))

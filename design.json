@@ -4,6 +4,7 @@
     "rtl/sram_wrap.sv",
     "rtl/clock_gate.sv",
     "rtl/clock_mux.sv",
+    "rtl/scan_out_buf.sv",
     "rtl/sync_2ff.sv",
     "rtl/reset_sync.sv",
     "rtl/crg.sv",

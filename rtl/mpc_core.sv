@@ -655,10 +655,19 @@ module mpc_core #(
   assign status_sync_o    = sync;
   assign status_capture_o = status_capture_q;
 
-  // Scan chain outputs are tied low here and reconnected by chain stitching
+  // Chain ends
+  // Each buffer input is tied low here and moved to the last element of its
+  // chain by stitching after placement. The buffer keeps the net to the gate
+  // pads through synthesis.
   logic [7:0] scan_out;
 
-  assign scan_out   = 8'd0;
+  for (genvar chain = 0; chain < 8; chain++) begin : g_scan_out
+    scan_out_buf u_buf (
+      .chain_i (1'b0),
+      .chain_o (scan_out[chain])
+    );
+  end
+
   assign gate_out_o = scan_mode ? {4'd0, scan_out} : gate;
 
 endmodule

@@ -7,10 +7,32 @@ include  = "signoff/blumenau_chip.limits.toml"
 design   = "design.json"
 patience = 6
 
+# The final stage by default; an earlier database can be judged with
+# -D final=NAME for the checks that do not need routing.
+[vars]
+final = "6_final"
+
 [files]
 synth = "build/flow/1_synth.v"
-odb   = "build/flow/6_final.odb"
-gds   = "build/flow/6_final.gds"
+odb   = "build/flow/$final.odb"
+gds   = "build/flow/$final.gds"
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+# The chains are stitched after placement through the chain-end buffers and
+# the scan inputs of the flops. With test_mode low every test multiplexer is
+# constant, so the functional comparison holds it there.
+[[inserted]]
+hold   = { test_mode = 0 }
+stage  = "layout"
+reason = "scan chains, lockup latches and scan enable wiring are added after synthesis"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches between clock trees in the scan chains"
 
 # ------------------------------------------------------------------------------
 # Corners (pad Liberty beside the kit's standard cells)
@@ -103,11 +125,96 @@ name      = ["jtag_tdo"]
 modes     = ["shift", "capture"]
 output_ns = [0.0, 25.0]
 
+# The tri-state output pads carry the board's 2 pF inside their tables, which
+# reach far beyond the Liberty limits of 1.2 ns and 2.22 pF.
+[[timing.macro_pin]]
+name   = ["u_pad_jtag_tdo/pad", "u_pad_spi_miso/pad"]
+reason = "board load of 2 pF on the SPI and JTAG outputs, within the pad's own delay tables"
+
 # Board drivers and loads of every port
 [[timing.port]]
 name    = ["*"]
 driver  = "sg13g2_buf_4"
 load_ff = 2000
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+# In scan capture the reset synchronizers are bypassed, and the tester changes
+# rst_n and jtag_trst_n only with the clock stopped.
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "jtag_trst_n"]
+modes  = ["capture"]
+reason = "scan-mode reset bypass, driven by the tester between capture clocks"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["enc_a", "enc_b", "enc_z", "gate_enable", "gate_fault_n*"]
+reason = "asynchronous board inputs, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["spi_cs_n"]
+to     = ["u_core.u_spi.u_select_sync.meta_q"]
+reason = "chip select level seen in clk to end a frame and arm the slave"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_spi.toggle_q", "u_core.u_tap.start_level_q", "u_core.u_mbist.done_q"]
+reason = "SPI word toggle, MBIST start level and MBIST done level, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core.u_crg.u_core_reset.u_sync.*"]
+reason = "rst_n asserts asynchronously and is released through the two-flop reset synchronizer"
+
+# The SRAM wrappers register their write data every cycle with no enable, so
+# the held SPI data reaches them unqualified. The macro takes that data only
+# with a write enable that comes from the synchronized toggle, when the held
+# data has long been stable.
+[[crossing]]
+scheme = "other"
+from   = ["u_core.u_spi.held_data_q"]
+to     = ["u_core.*write_data_q"]
+reason = "held SPI data registered at the SRAM pins and written only under the qualified write enable"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_spi.held_address_q", "u_core.u_spi.held_data_q", "u_core.u_spi.held_write_q"]
+reason = "SPI word held in sck until the toggle has crossed into clk and been taken"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_mbist.fail_mask_q", "u_core.u_mbist.first_fail_q", "u_core.u_mbist.pass_q", "u_core.u_mbist.refused_q"]
+to     = ["u_core.u_tap.data_q"]
+reason = "MBIST results held in clk and captured in tck only after the synchronized done bit"
+
+# A read's data is registered in clk a few clk cycles after its address word
+# and stays held while the 16 turnaround edges pass (640 ns at 25 MHz), before
+# the slave loads it into the shift register.
+[[crossing]]
+scheme = "other"
+from   = ["u_core.u_spi.read_data_q"]
+to     = ["u_core.u_spi.shift_q"]
+reason = "SPI read data held in clk across the 16-edge turnaround before sck loads it"
+
+# The SPI logic is reset by rst_n and while spi_cs_n is high. In mode 0 sck
+# rests low with chip select high, so no sck edge meets the release.
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+to     = ["u_core.u_spi.*"]
+reason = "SPI frame reset released while sck is idle"
+
+# TRST is released with TMS high, so the TAP stays in Test-Logic-Reset
+# whatever tck edge meets the release.
+[[crossing]]
+scheme = "other"
+from   = ["jtag_trst_n"]
+reason = "asynchronous TAP reset as IEEE 1149.1 allows, released while TMS holds the reset state"
 
 # ------------------------------------------------------------------------------
 # Macros

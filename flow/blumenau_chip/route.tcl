@@ -20,7 +20,13 @@ set_dont_use $dont_use_cells
 # Signals stay on Metal2 to Metal5, below the TopMetal grid
 set_routing_layers -signal $route_layer_bottom-$signal_layer_top \
     -clock $route_layer_bottom-$signal_layer_top
-set_global_routing_layer_adjustment $route_layer_bottom-$signal_layer_top $route_adjustment
+
+# Metal2 carries the pin access of every cell, so it is reserved most. Lighter
+# upper layers take the long wires and keep detailed routing short.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.50
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
 
 global_route -congestion_report_file $report_dir/congestion.rpt -verbose
 
@@ -51,6 +57,26 @@ detailed_route \
     -droute_end_iter 64 \
     -verbose 1
 
+# Antenna repair after routing, each round followed by a new detailed route
+for {set round 0} {$round < 2} {incr round} {
+    if {[check_antennas -report_file $report_dir/antenna_$round.rpt] == 0} {
+        break
+    }
+    remove_fillers
+    repair_antennas $antenna_cell -iterations 5 -ratio_margin 10
+    filler_placement $filler_cells
+    global_connect
+    detailed_route \
+        -bottom_routing_layer $route_layer_bottom \
+        -top_routing_layer $signal_layer_top \
+        -output_drc $report_dir/route_drc_$round.rpt \
+        -droute_end_iter 64 \
+        -verbose 1
+}
 check_antennas -report_file $report_dir/antenna.rpt
+
+estimate_parasitics -placement
+write_slack_summary $report_dir/route_summary.txt "flow/blumenau_chip/route.tcl, mode $flow_mode"
+report_design_area >> $report_dir/route_summary.txt
 
 save_stage 5_route.odb

@@ -46,12 +46,33 @@ if {[llength $enable_nets] != 1} {
     error "expected one scan enable net on the clock gates, found [llength $enable_nets]"
 }
 set scan_enable [lindex $enable_nets 0]
+
+# The scan-mode bit stays out of the chains, so that shifting cannot clear
+# it. Its scan inputs go to the tie-low net.
+set tie_low_nets {}
 foreach inst [$block getInsts] {
-    if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
-        set pin [$inst findITerm SCE]
-        if {[$pin getNet] eq "NULL"} {
-            $pin connect $scan_enable
-        }
+    if {[[$inst getMaster] getName] eq [lindex $tie_low_cell 0]} {
+        lappend tie_low_nets [[$inst findITerm [lindex $tie_low_cell 1]] getNet]
+    }
+}
+if {[llength $tie_low_nets] != 1} {
+    error "expected one tie-low net, found [llength $tie_low_nets]"
+}
+set tie_low [lindex $tie_low_nets 0]
+
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set pin [$inst findITerm SCE]
+    if {[$pin getNet] ne "NULL"} {
+        continue
+    }
+    if {[plain_name $inst] eq $scan_mode_register} {
+        $pin connect $tie_low
+        [$inst findITerm SCD] connect $tie_low
+    } else {
+        $pin connect $scan_enable
     }
 }
 

@@ -133,7 +133,8 @@ set duty_pattern        {^u_core\.u_duty\.u_table\.(.*\.)?u_macro$}
 # Scan and placement
 # ------------------------------------------------------------------------------
 
-set scan_chain_count 8
+set scan_chain_count   8
+set scan_mode_register u_core.u_tap.scan_mode_q
 set place_density    0.60
 set place_padding    1
 set lane_fences      0
@@ -153,5 +154,5 @@ set route_adjustment  0.3
 # Timing
 # ------------------------------------------------------------------------------
 
-set flow_mode    func
+set flow_mode    flow
 set flow_sdc     constraints/$flow_mode.sdc
