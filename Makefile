@@ -37,7 +37,8 @@ FLOORPLAN_INPUTS = $(BUILD_DIR)/2_1_scan.odb $(COMMON_TCL) $(STAGE_DIR)/floorpla
 PDN_INPUTS       = $(BUILD_DIR)/2_2_floorplan.odb $(COMMON_TCL) $(STAGE_DIR)/pdn.tcl
 PLACE_INPUTS     = $(BUILD_DIR)/2_floorplan.odb $(COMMON_TCL) $(FLOW_SDC_FILES) $(STAGE_DIR)/place.tcl
 STITCH_INPUTS    = $(BUILD_DIR)/3_2_place.odb $(COMMON_TCL) $(FLOW_SDC_FILES) $(STAGE_DIR)/stitch.tcl
-CTS_INPUTS       = $(BUILD_DIR)/3_place.odb $(COMMON_TCL) $(SDC_FILES) $(STAGE_DIR)/clock.tcl
+CTS_INPUTS       = $(BUILD_DIR)/3_place.odb $(COMMON_TCL) $(SDC_FILES) flow/common/clock_procs.tcl \
+                   $(STAGE_DIR)/clock.tcl
 ROUTE_INPUTS     = $(BUILD_DIR)/4_cts.odb $(COMMON_TCL) $(SDC_FILES) $(STAGE_DIR)/route.tcl
 FINISH_INPUTS    = $(BUILD_DIR)/5_route.odb $(COMMON_TCL) $(SDC_FILES) $(STAGE_DIR)/finish.tcl \
                    scripts/layout_picture.py
@@ -64,7 +65,7 @@ define run_logged
 	if [ $$status -ne 0 ]; then tail -20 $(LOG_DIR)/$(1).log; exit $$status; fi
 endef
 
-.PHONY: all synth floorplan place cts route finish gds check-floorplan picture \
+.PHONY: all synth floorplan place cts route finish gds views check-floorplan picture \
         early ci signoff clean FORCE
 
 all: cts
@@ -134,6 +135,20 @@ $(STAMP_DIR)/finish.sum: $(FINISH_INPUTS) FORCE
 
 $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds &: $(STAMP_DIR)/finish.sum
 	$(call run_logged,6_finish,$(OPENROAD) $(STAGE_DIR)/finish.tcl)
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+VIEW_DIR = $(BUILD_DIR)/views
+
+# One session a corner, run one after another since each writes the SPEF
+$(VIEW_DIR)/blumenau_chip.slow.lib: $(BUILD_DIR)/6_final.odb $(STAGE_DIR)/views.tcl
+	$(call run_logged,7_views_typ,env VIEW_CORNER=typ $(OPENROAD) $(STAGE_DIR)/views.tcl)
+	$(call run_logged,7_views_fast,env VIEW_CORNER=fast $(OPENROAD) $(STAGE_DIR)/views.tcl)
+	$(call run_logged,7_views_slow,env VIEW_CORNER=slow $(OPENROAD) $(STAGE_DIR)/views.tcl)
+
+views: $(VIEW_DIR)/blumenau_chip.slow.lib $(BUILD_DIR)/6_final.gds
 
 # ------------------------------------------------------------------------------
 # Checks and pictures

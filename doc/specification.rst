@@ -416,9 +416,24 @@ tck    jtag_tck     50 ns, declared in every mode           TAP and its data reg
 
 The ADCs and gate drivers run from the board oscillator that also drives ``clk``. The clock tree's insertion delay
 from the ``clk`` pad therefore comes out of their pad budgets, and it is at most 3.5 ns to every flip-flop and
-macro clock pin in every mode, with at most 0.6 ns of skew within ``clk``. The root buffer of the tree is at the
-centre of the core. In scan mode one clock mux for ``sck`` and one for ``tck`` put those domains on the ``clk`` pad,
-and the SRAM clock pins hang off the same tree, so hold repair in shift cannot add delay at the root.
+macro clock pin in every mode, with at most 0.6 ns of skew within ``clk``. In scan mode one clock mux for ``sck``
+and one for ``tck`` put those domains on the ``clk`` pad, and the SRAM clock pins hang off the same tree, so hold
+repair in shift cannot add delay at the root.
+
+The ``clk`` pad drives a root buffer (``sg13g2_buf_16``) in the first free row below the pad. A trunk of the same
+buffers, at most 400 um apart, carries the clock to the centre of the core. The last trunk buffer drives the four
+clock gates (``sg13g2_slgcp_1``), the ``clk`` inputs of the two test clock muxes and a centre buffer. The centre
+buffer alone feeds the register tree, which has 9 to 10 levels of ``sg13g2_buf_16`` at most 200 um apart and
+``sg13g2_buf_8`` leaves that drive at most eight sinks within 100 um, as the kit's fanout limit requires. Each
+clock gate drives a tree of its own with 5 to 6 levels, and in scan mode the muxes feed the SPI tree (3 levels) and
+the TAP tree (2 levels). The SRAM clock pins (``A_CLK`` and ``A_BIST_CLK``) are kept off the tree builder, which
+would give them an early branch of their own, and each macro hangs on a copy of the nearest register-tree leaf
+buffer. One to four ``sg13g2_buf_4`` in front of each clock gate and mux input bring the middle of their sinks'
+arrivals to that of the register tree. ``spi_sck`` and ``jtag_tck`` reach their muxes through a trunk from a buffer
+below their pad. Hold repair adds delay on data paths only, in the functional constraints and then in shift mode.
+
+The falling-edge ``jtag_tdo`` registers have the longest insertion in shift, because the input pad's falling edge is
+about 0.55 ns slower than its rising edge at the slow corner.
 
 SPI transfers cross into ``clk`` by a toggle handshake with held data. The TAP starts the MBIST by a synchronized
 level and reads its results as held data, qualified by a synchronized done bit. ``enc_a``, ``enc_b``, ``enc_z``,

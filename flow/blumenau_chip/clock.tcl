@@ -6,27 +6,141 @@
 source flow/common/settings.tcl
 source flow/blumenau_chip/setup.tcl
 source flow/common/procs.tcl
+source flow/common/clock_procs.tcl
 
 set_thread_count $thread_count
 
 load_stage 3_place.odb
 set_dont_use $dont_use_cells
+
+set block [ord::get_db_block]
+set core  [$block getCoreArea]
+
+# ------------------------------------------------------------------------------
+# Macro clock pins
+# ------------------------------------------------------------------------------
+
+# The tree builder gives macros a branch of their own, which clocked the tables
+# about 1.5 ns ahead of their registers. Their clock pins leave the clock net
+# here and are hung on the register tree once it is built.
+set macro_clock_iterms [lmap pin [macro_clock_pins] {sta::sta_to_db_pin $pin}]
+foreach iterm $macro_clock_iterms {
+    $iterm disconnect
+}
+
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
-# Tree
+# Root buffer and trunks
 # ------------------------------------------------------------------------------
 
-# The kit's fanout limit of 8 binds the tree too, so leaf clusters hold at most
-# eight sinks.
+set trunk_spacing 400
+
+# clk runs from a root buffer in the first free row under its pad down to the
+# core centre. Each inserted buffer takes over all loads of the pad net.
+set clock_pad_pin [[pad_instance clk] findITerm p2c]
+set clock_net [get_nets [plain_name [$clock_pad_pin getNet]]]
+lassign [$clock_pad_pin getAvgXY] found pad_x pad_y
+set root_point [outside_macros $pad_x [$core yMax] $macro_halo]
+set centre_point [outside_macros [expr {([$core xMin] + [$core xMax]) / 2}] \
+    [expr {([$core yMin] + [$core yMax]) / 2}] $macro_halo]
+set trunk_points [trunk_points $root_point $centre_point $trunk_spacing $macro_halo]
+
+set trunk_buffers [list [insert_buffer -buffer_cell $clock_root_buffer -net $clock_net \
+    -location [lindex $trunk_points 0] -buffer_name clock_root]]
+foreach point [lrange $trunk_points 1 end] {
+    lappend trunk_buffers [insert_buffer -buffer_cell $clock_root_buffer -net $clock_net \
+        -location $point -buffer_name clock_trunk]
+}
+
+# The test clock pads drive only their mux and the scan-mode bit, but from
+# the north edge to the east column
+foreach port {spi_sck jtag_tck} {
+    set pad_pin [[pad_instance $port] findITerm p2c]
+    set port_net [get_nets [plain_name [$pad_pin getNet]]]
+    set loads [lmap pin [get_pins -of_objects $port_net -filter "direction == input"] {
+        sta::sta_to_db_pin $pin
+    }]
+    lassign [centroid $loads] load_x load_y
+    lassign [$pad_pin getAvgXY] found pad_x pad_y
+    set points [trunk_points [outside_macros $pad_x [$core yMax] $macro_halo] \
+        [outside_macros $load_x $load_y $macro_halo] $trunk_spacing $macro_halo]
+    foreach point $points {
+        lappend trunk_buffers [insert_buffer -buffer_cell $clock_root_buffer -net $port_net \
+            -location $point -buffer_name clock_$port]
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Branches at the core centre
+# ------------------------------------------------------------------------------
+
+# The last trunk buffer drives the four clock gates, the clk inputs of the two
+# test clock muxes and a centre buffer, which alone feeds the register tree.
+set branch_pins {}
+set register_pins {}
+foreach pin [get_pins -of_objects $clock_net -filter "direction == input"] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] in {sg13g2_slgcp_1 sg13g2_mux2_1}} {
+        lappend branch_pins [sta::sta_to_db_pin $pin]
+    } else {
+        lappend register_pins $pin
+    }
+}
+set centre_buffer [insert_buffer -buffer_cell $clock_root_buffer -net $clock_net \
+    -load_pins $register_pins -location [lindex $trunk_points end] -buffer_name clock_centre]
+lappend trunk_buffers $centre_buffer
+mark_as_netlist $trunk_buffers
+
+# ------------------------------------------------------------------------------
+# Trees
+# ------------------------------------------------------------------------------
+
+# One tree below the centre buffer, one below each clock gate and one below
+# each test clock mux. Leaf buffers drive at most eight sinks within 100 um,
+# the kit's fanout limit, and buffers stand at most 200 um apart on the
+# branches.
+set register_net [[[sta::sta_to_db_inst $centre_buffer] findITerm X] getNet]
+set tree_roots [list $register_net]
+foreach iterm $branch_pins {
+    foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal]} {
+            lappend tree_roots [$output getNet]
+        }
+    }
+}
+
+# Dummy loads would break the fanout limit
+set leaf_buffer sg13g2_buf_8
 clock_tree_synthesis \
+    -clk_nets [join [lmap net $tree_roots {$net getName}]] \
     -root_buf $clock_root_buffer \
     -buf_list $clock_buffers \
     -sink_clustering_enable \
+    -sink_clustering_buffer $leaf_buffer \
     -sink_clustering_size 8 \
-    -sink_clustering_max_diameter 60 \
-    -distance_between_buffers 100 \
-    -repair_clock_nets
+    -sink_clustering_max_diameter 100 \
+    -distance_between_buffers 200 \
+    -dont_use_dummy_load
+
+estimate_parasitics -placement
+
+foreach root $tree_roots {
+    foreach net [buffered_tree_nets $root] {
+        gather_branch_sinks $net $leaf_buffer
+        limit_clock_fanout $net 8
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Macros on the register tree
+# ------------------------------------------------------------------------------
+
+set register_tree [buffered_tree_nets $register_net]
+foreach macro [lsort -unique [lmap iterm $macro_clock_iterms {$iterm getInst}]] {
+    hang_macro_clock $macro {A_CLK A_BIST_CLK} $register_tree $macro_halo
+}
+
+detailed_placement
 
 # ------------------------------------------------------------------------------
 # Constraints against the tree
@@ -38,7 +152,25 @@ set ::clock_tree_built 1
 read_sdc $flow_sdc
 estimate_parasitics -placement
 
+# ------------------------------------------------------------------------------
+# Branch balance
+# ------------------------------------------------------------------------------
+
+# The register tree, each clock gate and each test clock mux get buffers in
+# front of their clock pin until the middle of their sinks' arrivals meets
+# that of the latest of them.
+lappend branch_pins [[sta::sta_to_db_inst $centre_buffer] findITerm A]
+set target [tcl::mathfunc::max {*}[lmap iterm $branch_pins {branch_midrange $iterm slow}]]
+set delay_buffer sg13g2_buf_4
+foreach iterm $branch_pins {
+    set count [balance_branch $iterm $target slow $delay_buffer]
+    puts [format "%s/%s delayed by %d buffers, sinks centred at %.3f ns for %.3f" \
+        [plain_name [$iterm getInst]] [[$iterm getMTerm] getName] $count \
+        [branch_midrange $iterm slow] $target]
+}
+
 detailed_placement
+estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
 # Timing repair
@@ -56,12 +188,60 @@ estimate_parasitics -placement
 # Reports
 # ------------------------------------------------------------------------------
 
+set clock_ports {clk spi_sck jtag_tck}
+write_clock_arrivals $report_dir/cts_clock_$flow_mode.txt \
+    "flow/blumenau_chip/clock.tcl, mode $flow_mode" slow $clock_ports
+
 set timing_report $report_dir/cts_timing.txt
-report_clock_skew > $timing_report
-report_clock_min_period >> $timing_report
+report_clock_min_period > $timing_report
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded >> $timing_report
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded >> $timing_report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing_report
 
 write_slack_summary $report_dir/cts_summary.txt "flow/blumenau_chip/clock.tcl, mode $flow_mode"
 
-save_stage 4_cts.odb
+save_stage 4_1_cts.odb
+
+# ------------------------------------------------------------------------------
+# Hold in shift
+# ------------------------------------------------------------------------------
+
+# Shift mode puts the SPI and TAP registers on clk through the test clock
+# muxes, and its constraints cannot share a session with the flow's. Hold is
+# repaired in a second session on data paths only, so that the tree keeps its
+# insertion delay. That session reads its commands from standard input, where
+# an error does not stop it, so each error is caught and ends it.
+flush stdout
+exec openroad -no_init -no_splash -threads $thread_count << {
+    if {[catch {
+        source flow/common/settings.tcl
+        source flow/blumenau_chip/setup.tcl
+        source flow/common/procs.tcl
+        source flow/common/clock_procs.tcl
+
+        set_thread_count $thread_count
+
+        set ::clock_tree_built 1
+        set flow_mode shift
+        set flow_sdc  constraints/$flow_mode.sdc
+        load_stage 4_1_cts.odb
+        set_dont_use $dont_use_cells
+        estimate_parasitics -placement
+
+        repair_timing -hold -hold_margin $hold_margin
+        detailed_placement
+        check_placement -verbose
+        global_connect
+
+        estimate_parasitics -placement
+        write_clock_arrivals $report_dir/cts_clock_$flow_mode.txt \
+            "flow/blumenau_chip/clock.tcl, mode $flow_mode" slow {clk spi_sck jtag_tck}
+        write_slack_summary $report_dir/cts_summary_$flow_mode.txt \
+            "flow/blumenau_chip/clock.tcl, mode $flow_mode"
+
+        save_stage 4_cts.odb
+    } message]} {
+        puts stderr $message
+        exit 1
+    }
+} >@ stdout 2>@ stderr
