@@ -40,6 +40,7 @@ STITCH_INPUTS    = $(BUILD_DIR)/3_2_place.odb $(COMMON_TCL) $(FLOW_SDC_FILES) $(
 CTS_INPUTS       = $(BUILD_DIR)/3_place.odb $(COMMON_TCL) $(SDC_FILES) flow/common/clock_procs.tcl \
                    $(STAGE_DIR)/clock.tcl
 ROUTE_INPUTS     = $(BUILD_DIR)/4_cts.odb $(COMMON_TCL) $(SDC_FILES) $(STAGE_DIR)/route.tcl
+DETAIL_INPUTS    = $(BUILD_DIR)/5_1_global.odb $(COMMON_TCL) $(SDC_FILES) $(STAGE_DIR)/detail_route.tcl
 FINISH_INPUTS    = $(BUILD_DIR)/5_route.odb $(COMMON_TCL) $(SDC_FILES) $(STAGE_DIR)/finish.tcl \
                    scripts/layout_picture.py
 
@@ -127,8 +128,14 @@ $(BUILD_DIR)/4_cts.odb: $(STAMP_DIR)/cts.sum
 $(STAMP_DIR)/route.sum: $(ROUTE_INPUTS) FORCE
 	$(call update_stamp,$@,$(ROUTE_INPUTS))
 
-$(BUILD_DIR)/5_route.odb: $(STAMP_DIR)/route.sum
-	$(call run_logged,5_route,$(OPENROAD) $(STAGE_DIR)/route.tcl)
+$(BUILD_DIR)/5_1_global.odb: $(STAMP_DIR)/route.sum
+	$(call run_logged,5_1_global,$(OPENROAD) $(STAGE_DIR)/route.tcl)
+
+$(STAMP_DIR)/detail.sum: $(DETAIL_INPUTS) FORCE
+	$(call update_stamp,$@,$(DETAIL_INPUTS))
+
+$(BUILD_DIR)/5_route.odb: $(STAMP_DIR)/detail.sum
+	$(call run_logged,5_2_detail,$(OPENROAD) $(STAGE_DIR)/detail_route.tcl)
 
 $(STAMP_DIR)/finish.sum: $(FINISH_INPUTS) FORCE
 	$(call update_stamp,$@,$(FINISH_INPUTS))

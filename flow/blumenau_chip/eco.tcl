@@ -46,8 +46,6 @@ foreach inst [[ord::get_db_block] getInsts] {
 filler_placement $filler_cells
 global_connect
 detailed_route \
-    -bottom_routing_layer $route_layer_bottom \
-    -top_routing_layer $signal_layer_top \
     -output_drc $report_dir/eco_drc.rpt \
     -droute_end_iter 64
 

@@ -1,6 +1,6 @@
 # ==============================================================================
 # finish.tcl
-# Final database, netlist, DEF and GDS
+# Final database, netlist, DEF and filled GDS with seal ring
 # ==============================================================================
 
 source flow/common/settings.tcl
@@ -11,6 +11,18 @@ set_thread_count $thread_count
 
 set ::clock_tree_built 1
 load_stage 5_route.odb
+
+# ------------------------------------------------------------------------------
+# Names
+# ------------------------------------------------------------------------------
+
+# A Verilog netlist cannot hold an instance and a net of one name
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+    if {[$block findNet [$inst getName]] ne "NULL"} {
+        $inst rename "[$inst getName]_cell"
+    }
+}
 
 # ------------------------------------------------------------------------------
 # Views
@@ -36,5 +48,15 @@ foreach gds [concat [list $kit_ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
     lappend gds_arguments --gds $gds
 }
 
-exec $::env(PYTHON_EXE) scripts/def_to_gds.py $build_dir/6_final.def $build_dir/6_final.gds \
+exec $::env(PYTHON_EXE) scripts/def_to_gds.py $build_dir/6_final.def $build_dir/6_1_merged.gds \
     {*}$lef_arguments {*}$gds_arguments >@ stdout 2>@ stderr
+
+# The kit's seal ring generator runs inside KLayout with the kit's technology
+set env(PDK) ihp-sg13g2
+set env(KLAYOUT_PATH) $kit_tech/klayout
+exec klayout -n sg13g2 -zz -r scripts/seal_ring.py \
+    -rd input_file=$build_dir/6_1_merged.gds -rd output_file=$build_dir/6_2_sealed.gds \
+    >@ stdout 2>@ stderr
+
+exec $::env(PYTHON_EXE) scripts/fill.py $build_dir/6_2_sealed.gds $build_dir/6_final.gds \
+    --threads $thread_count >@ stdout 2>@ stderr

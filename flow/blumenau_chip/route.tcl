@@ -1,6 +1,6 @@
 # ==============================================================================
 # route.tcl
-# Global and detailed routing on Metal2 to Metal5
+# Global routing on Metal2 to Metal5 with repair
 # ==============================================================================
 
 source flow/common/settings.tcl
@@ -41,42 +41,7 @@ global_route -end_incremental
 repair_antennas $antenna_cell -iterations 5 -ratio_margin 30
 check_antennas
 
-# ------------------------------------------------------------------------------
-# Fill and detailed route
-# ------------------------------------------------------------------------------
+estimate_parasitics -global_routing
+write_slack_summary $report_dir/global_route_summary.txt "flow/blumenau_chip/route.tcl, mode $flow_mode"
 
-# Filler cells go in before detailed routing, where they route clean
-filler_placement $filler_cells
-global_connect
-check_placement
-
-detailed_route \
-    -bottom_routing_layer $route_layer_bottom \
-    -top_routing_layer $signal_layer_top \
-    -output_drc $report_dir/route_drc.rpt \
-    -droute_end_iter 64 \
-    -verbose 1
-
-# Antenna repair after routing, each round followed by a new detailed route
-for {set round 0} {$round < 2} {incr round} {
-    if {[check_antennas -report_file $report_dir/antenna_$round.rpt] == 0} {
-        break
-    }
-    remove_fillers
-    repair_antennas $antenna_cell -iterations 5 -ratio_margin 10
-    filler_placement $filler_cells
-    global_connect
-    detailed_route \
-        -bottom_routing_layer $route_layer_bottom \
-        -top_routing_layer $signal_layer_top \
-        -output_drc $report_dir/route_drc_$round.rpt \
-        -droute_end_iter 64 \
-        -verbose 1
-}
-check_antennas -report_file $report_dir/antenna.rpt
-
-estimate_parasitics -placement
-write_slack_summary $report_dir/route_summary.txt "flow/blumenau_chip/route.tcl, mode $flow_mode"
-report_design_area >> $report_dir/route_summary.txt
-
-save_stage 5_route.odb
+save_stage 5_1_global.odb
