@@ -41,7 +41,8 @@ CTS_INPUTS       = $(BUILD_DIR)/3_place.odb $(COMMON_TCL) $(SDC_FILES) flow/comm
                    $(STAGE_DIR)/clock.tcl
 ROUTE_INPUTS     = $(BUILD_DIR)/4_cts.odb $(COMMON_TCL) $(SDC_FILES) $(STAGE_DIR)/route.tcl
 DETAIL_INPUTS    = $(BUILD_DIR)/5_1_global.odb $(COMMON_TCL) $(SDC_FILES) $(STAGE_DIR)/detail_route.tcl
-FINISH_INPUTS    = $(BUILD_DIR)/5_route.odb $(COMMON_TCL) $(SDC_FILES) $(STAGE_DIR)/finish.tcl \
+ECO_INPUTS       = $(BUILD_DIR)/5_route.odb $(COMMON_TCL) $(SDC_FILES) $(STAGE_DIR)/eco.tcl
+FINISH_INPUTS    = $(BUILD_DIR)/5_3_eco.odb $(COMMON_TCL) $(SDC_FILES) $(STAGE_DIR)/finish.tcl \
                    scripts/layout_picture.py
 
 # ------------------------------------------------------------------------------
@@ -137,6 +138,12 @@ $(STAMP_DIR)/detail.sum: $(DETAIL_INPUTS) FORCE
 $(BUILD_DIR)/5_route.odb: $(STAMP_DIR)/detail.sum
 	$(call run_logged,5_2_detail,$(OPENROAD) $(STAGE_DIR)/detail_route.tcl)
 
+$(STAMP_DIR)/eco.sum: $(ECO_INPUTS) FORCE
+	$(call update_stamp,$@,$(ECO_INPUTS))
+
+$(BUILD_DIR)/5_3_eco.odb: $(STAMP_DIR)/eco.sum
+	$(call run_logged,5_3_eco,$(OPENROAD) $(STAGE_DIR)/eco.tcl)
+
 $(STAMP_DIR)/finish.sum: $(FINISH_INPUTS) FORCE
 	$(call update_stamp,$@,$(FINISH_INPUTS))
 
@@ -185,11 +192,18 @@ ci: place
 	signoff run signoff/blumenau_chip.toml -j $(NUM_CORES) --early $(BUILD_DIR)/3_place.odb \
 	    --out build/signoff/blumenau_chip.early
 
+# The sign-off command and the project's own checks both run, and the target
+# fails after them if either failed.
 signoff: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds
-	signoff run signoff/blumenau_chip.toml -j $(NUM_CORES) --out build/signoff/blumenau_chip
+	@status=0; \
+	signoff run signoff/blumenau_chip.toml -j $(NUM_CORES) --out build/signoff/blumenau_chip || status=1; \
+	$(MAKE) checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD_DIR)/*.odb $(BUILD_DIR)/*.v $(BUILD_DIR)/*.def $(BUILD_DIR)/*.gds \
 	    $(STAMP_DIR) $(LOG_DIR) $(REPORT_DIR)
 
 FORCE:
+
+include scripts/checks.mk
