@@ -186,7 +186,7 @@ early: $(BUILD_DIR)/3_place.odb
 
 ci: place
 	python3 model/test_model.py
-	signoff run signoff/blumenau_chip.toml -j $(NUM_CORES) --only lock,design,bench,mutants \
+	signoff run signoff/blumenau_chip.toml -j $(NUM_CORES) --only lock,design,bench,mutants,coverage \
 	    --out build/signoff/blumenau_chip.ci
 	CHECK_ODB=$(BUILD_DIR)/3_place.odb $(OPENROAD) scripts/check_floorplan.tcl
 	signoff run signoff/blumenau_chip.toml -j $(NUM_CORES) --early $(BUILD_DIR)/3_place.odb \

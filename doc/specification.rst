@@ -26,6 +26,9 @@ IEEE 1149.1 TAP.
 
 ``LANES`` is 4. The design accepts 3 to 6, and every figure below that depends on it is given as a formula.
 
+The RTL is frozen at commit 8ec314a, after the first routed and filled layout and its full sign-off run. A later
+change to the RTL names in its commit the report, review finding or failing test that calls for it.
+
 2 Number formats and arithmetic
 ===============================
 
