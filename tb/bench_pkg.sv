@@ -77,10 +77,17 @@ package bench_pkg;
   longint last_word_cycle [MAX_SAMPLES];
   int conversion_count = 0;
 
-  // The pin monitors rest before the first reset has acted and around each
-  // rst_n, which cuts strobes and pulses short
+  // The checks rest until rst_n and jtag_trst_n have both been applied and
+  // released. Scan mode shifts the chains from clk and leaves every flop
+  // undefined, so they rest again from its start until the resets after it.
+  function automatic bit checks_armed();
+    return powered && !test_mode_on;
+  endfunction
+
+  // The pin monitors also rest around each rst_n, which cuts strobes and
+  // pulses short
   function automatic bit monitors_on();
-    return powered && !reset_low && !test_mode_on && cycle - reset_cycle > 2;
+    return checks_armed() && !reset_low && cycle - reset_cycle > 2;
   endfunction
 
   // ---------------------------------------------------------------------------

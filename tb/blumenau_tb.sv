@@ -1237,9 +1237,9 @@ module blumenau_tb;
     check_equal(data[31:0], IDCODE, "IDCODE after an empty IR scan");
 
     // the scan-mode bit with test_mode high, cleared by test_mode low
-    bench_pkg::test_mode_on = 1;
     test_mode = 1;
     host::select_instruction(IR_SCAN_MODE);
+    bench_pkg::test_mode_on = 1;
     host::jtag_scan_dr(64'h1, 1, data);
     wait_cycles(64);
     check_equal(gate_out[11:8], 0, "gate_out[11:8] in scan mode");

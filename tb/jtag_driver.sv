@@ -42,7 +42,7 @@ module jtag_driver (
   // The pad changes only on a falling TCK edge, apart from its asynchronous
   // release by jtag_trst_n
   always @(tdo)
-    if (trst_n && $realtime != last_fall && $realtime != last_reset_fall && $realtime > 0)
+    if (bench_pkg::checks_armed() && trst_n && $realtime != last_fall && $realtime != last_reset_fall)
       bench_pkg::fail($sformatf("jtag_tdo changed to %b away from a falling jtag_tck edge", tdo));
 
   // ---------------------------------------------------------------------------

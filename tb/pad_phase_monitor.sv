@@ -36,7 +36,7 @@ module pad_phase_monitor (
 
     // rst_n switches the gates off asynchronously, and scan mode drives chain
     // outputs on them
-    if (!rst_n || !bench_pkg::powered || bench_pkg::test_mode_on) begin
+    if (!rst_n || !bench_pkg::checks_armed()) begin
       in_reset = 1;
       learnt = 0;
     end

@@ -79,13 +79,14 @@ module sram_macro_model #(
   // Usage rules of the macro. Both ports stay idle in the cycle before and the
   // cycle after a change of the BIST select, and the delay setting is tied high.
   // The asynchronous rst_n may cut an access short, so a change next to it is
-  // left out.
+  // left out, as is any change before the resets have acted.
   always @(posedge clock) begin
     automatic logic operation;
     automatic bit   near_reset = bench_pkg::cycle - bench_pkg::reset_cycle <= 2;
+    automatic bit   armed = bench_pkg::checks_armed() && !near_reset;
     operation = (enable && (write_enable || read_enable))
              || (bist_enable && (bist_write_enable || bist_read_enable));
-    if (bist_select !== previous_select && (operation || previous_operation) && !near_reset)
+    if (bist_select !== previous_select && (operation || previous_operation) && armed)
       bench_pkg::fail($sformatf("%s: access next to a change of A_BIST_EN", path));
     if (delay_setting !== 1'b1 && !delay_reported) begin
       bench_pkg::fail($sformatf("%s: A_DLY is not tied high", path));
