@@ -41,9 +41,10 @@ CTS_INPUTS       = $(BUILD_DIR)/3_place.odb $(COMMON_TCL) $(SDC_FILES) flow/comm
                    $(STAGE_DIR)/clock.tcl
 ROUTE_INPUTS     = $(BUILD_DIR)/4_cts.odb $(COMMON_TCL) $(SDC_FILES) $(STAGE_DIR)/route.tcl
 DETAIL_INPUTS    = $(BUILD_DIR)/5_1_global.odb $(COMMON_TCL) $(SDC_FILES) $(STAGE_DIR)/detail_route.tcl
-ECO_INPUTS       = $(BUILD_DIR)/5_route.odb $(COMMON_TCL) $(SDC_FILES) $(STAGE_DIR)/eco.tcl
-FINISH_INPUTS    = $(BUILD_DIR)/5_3_eco.odb $(COMMON_TCL) $(SDC_FILES) $(STAGE_DIR)/finish.tcl \
-                   scripts/layout_picture.py
+ECO_INPUTS       = $(BUILD_DIR)/5_route.spef $(COMMON_TCL) $(SDC_FILES) $(STAGE_DIR)/eco.tcl
+ANTENNA_INPUTS   = $(BUILD_DIR)/5_3_eco.odb $(COMMON_TCL) $(SDC_FILES) $(STAGE_DIR)/antenna.tcl
+FINISH_INPUTS    = $(BUILD_DIR)/5_4_antenna.odb $(COMMON_TCL) $(SDC_FILES) $(STAGE_DIR)/finish.tcl \
+                   scripts/def_to_gds.py scripts/seal_ring.py scripts/fill.py
 
 # ------------------------------------------------------------------------------
 # Content stamps
@@ -67,7 +68,7 @@ define run_logged
 	if [ $$status -ne 0 ]; then tail -20 $(LOG_DIR)/$(1).log; exit $$status; fi
 endef
 
-.PHONY: all synth floorplan place cts route finish gds views check-floorplan picture \
+.PHONY: all synth floorplan place cts route eco finish gds views check-floorplan picture \
         early ci signoff clean FORCE
 
 all: cts
@@ -138,11 +139,22 @@ $(STAMP_DIR)/detail.sum: $(DETAIL_INPUTS) FORCE
 $(BUILD_DIR)/5_route.odb: $(STAMP_DIR)/detail.sum
 	$(call run_logged,5_2_detail,$(OPENROAD) $(STAGE_DIR)/detail_route.tcl)
 
+eco: $(BUILD_DIR)/5_3_eco.odb
+
+$(BUILD_DIR)/5_route.spef: $(BUILD_DIR)/5_route.odb $(STAGE_DIR)/extract.tcl
+	$(call run_logged,5_3_extract,$(OPENROAD) $(STAGE_DIR)/extract.tcl)
+
 $(STAMP_DIR)/eco.sum: $(ECO_INPUTS) FORCE
 	$(call update_stamp,$@,$(ECO_INPUTS))
 
 $(BUILD_DIR)/5_3_eco.odb: $(STAMP_DIR)/eco.sum
 	$(call run_logged,5_3_eco,$(OPENROAD) $(STAGE_DIR)/eco.tcl)
+
+$(STAMP_DIR)/antenna.sum: $(ANTENNA_INPUTS) FORCE
+	$(call update_stamp,$@,$(ANTENNA_INPUTS))
+
+$(BUILD_DIR)/5_4_antenna.odb: $(STAMP_DIR)/antenna.sum
+	$(call run_logged,5_4_antenna,$(OPENROAD) $(STAGE_DIR)/antenna.tcl)
 
 $(STAMP_DIR)/finish.sum: $(FINISH_INPUTS) FORCE
 	$(call update_stamp,$@,$(FINISH_INPUTS))

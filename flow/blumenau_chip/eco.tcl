@@ -27,16 +27,11 @@ set_global_routing_layer_adjustment Metal5 0.15
 # ------------------------------------------------------------------------------
 
 # The placement estimate read 0.27 ns of setup slack where the extracted
-# wires gave -1.84 ns, so this round repairs against an extraction. The kit's
-# extraction rules hold one nominal model, and the slow corner's wires are
-# about 11% more resistive, which the margins below cover.
-set via_ohms {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
-dict for {layer ohms} $via_ohms {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $kit_tech/librelane/openrcx/IHP_rcx_patterns.rules
-write_spef $build_dir/5_route.spef
+# wires gave -1.84 ns, so this round repairs against an extraction, made by
+# flow/blumenau_chip/extract.tcl in a session of its own. The kit's
+# extraction rules hold one nominal model. The slow corner's wires are about
+# 11% more resistive, which cost up to 0.6 ns on the longest paths, so setup
+# is repaired with a margin.
 read_spef -corner slow $build_dir/5_route.spef
 read_spef -corner fast $build_dir/5_route.spef
 
@@ -62,35 +57,46 @@ foreach net [$block getNets] {
         dict set signatures [$net getName] [net_signature $net]
     }
 }
-
-# Only new and resized cells may move
-remove_fillers
+set places [dict create]
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-    }
+    dict set places [$inst getName] "[[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
 }
 
+remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 0.15
+repair_timing -setup -setup_margin 0.3
 repair_timing -hold -hold_margin $hold_margin
-detailed_placement
 
+# Legalizing moves few old cells, and their nets are found below like the
+# new ones
+detailed_placement
+check_placement -verbose
+
+# Wires of every net whose pins changed or moved are routed again, found
+# both by net and by instance
+set touched [dict create]
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus PLACED
+    set name [$inst getName]
+    set place "[[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+    if {[dict exists $places $name] && [dict get $places $name] eq $place} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL"} {
+            dict set touched [$net getName] 1
+        }
     }
 }
-
-# Wires of every net whose pins changed or moved are routed again
 set rerouted 0
 foreach net [$block getNets] {
     if {[$net isSpecial]} {
         continue
     }
     set name [$net getName]
-    if {[dict exists $signatures $name] && [dict get $signatures $name] eq [net_signature $net]} {
+    if {![dict exists $touched $name] && [dict exists $signatures $name] &&
+        [dict get $signatures $name] eq [net_signature $net]} {
         continue
     }
     set wire [$net getWire]
@@ -109,6 +115,7 @@ global_route -end_incremental
 filler_placement $filler_cells
 global_connect
 check_placement
+save_stage 5_3_eco_placed.odb
 
 detailed_route \
     -output_drc $report_dir/eco_drc.rpt \

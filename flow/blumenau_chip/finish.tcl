@@ -10,7 +10,7 @@ source flow/common/procs.tcl
 set_thread_count $thread_count
 
 set ::clock_tree_built 1
-load_stage 5_3_eco.odb
+load_stage 5_4_antenna.odb
 
 # ------------------------------------------------------------------------------
 # Names

@@ -1,0 +1,298 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# fill.py
+# Activ, GatPoly and metal fill of the chip in tiles
+# ==============================================================================
+
+import argparse
+import fnmatch
+import sys
+import time
+
+import klayout.db as db
+
+# ------------------------------------------------------------------------------
+# Layers and rules (um)
+# ------------------------------------------------------------------------------
+
+EDGE_SEAL     = (39, 0)
+TRANS         = (26, 0)
+NO_METAL_FILL = (160, 0)
+
+DEVICE_LAYERS = [(1, 0), (5, 0), (6, 0), (14, 0), (31, 0)]
+
+ACTIV_FILL    = (1, 22)
+GATPOLY_FILL  = (5, 22)
+
+# Drawn metal layer of each metal, with its pin, fill, no-fill and slit
+# datatypes
+METALS = {
+    "Metal1": 8,
+    "Metal2": 10,
+    "Metal3": 30,
+    "Metal4": 50,
+    "Metal5": 67,
+}
+
+# Macros and the pad ring get no fill at all
+BLOCKED_CELLS = [
+    "RM_IHPSG13_1P_*",
+    "sg13g2_IOPad*",
+    "sg13g2_Corner",
+    "sg13g2_Filler*",
+    "bondpad_*",
+]
+
+# Seal.b asks 4.9 between the ring and other Activ
+SEAL_CLEARANCE  = 6.0
+BLOCK_CLEARANCE = 3.0
+
+# Device fill stays off every cell outline. 1.5 covers the spacing rules to
+# NWell, GatPoly, Cont, pSD and PWell:block (AFil.c to AFil.i, GFil.d, GFil.e).
+CELL_CLEARANCE = 1.5
+
+TRANS_CLEARANCE = 1.0
+
+# Tile edge, a multiple of every fixed fill pitch
+TILE_SIZE   = 240.0
+TILE_BORDER = 5.0
+
+# ------------------------------------------------------------------------------
+# Fill patterns
+# ------------------------------------------------------------------------------
+
+# GatPoly:filler covers each Activ:filler square with 0.2 to spare (GFil.j
+# asks 0.18). The large stack leaves 1.2 between neighbours, the small one
+# 1.0, against 0.8 for GatPoly:filler (GFil.c).
+DEVICE_PASSES = [
+    {"poly": 4.8, "activ": 4.4, "pitch": 6.0, "margin": 1.0},
+    {"poly": 2.0, "activ": 1.6, "pitch": 3.0, "margin": 1.0},
+]
+
+# Squares of 1.0 to 5.0 at 0.42 spacing at least (MFil.a1, MFil.a2, MFil.b).
+# Metal1 is left only between cell shapes and over the rails' gaps, so it
+# takes a closer clearance and a pass that fits a row's free height. The pad
+# ring holds a quarter of the die in Metal3 to Metal5 already, so those get a
+# sparser grid to stay under the 60 % of Mn.k.
+METAL_FILL = {
+    "Metal1": {"clearance": 0.5, "passes": [
+        {"size": 3.0, "pitch": 4.0, "margin": 1.0},
+        {"size": 2.0, "pitch": 2.6, "margin": 0.6},
+        {"size": 1.0, "pitch": 1.5, "margin": 0.5}]},
+    "Metal2": {"clearance": 0.8, "passes": [
+        {"size": 3.0, "pitch": 4.0, "margin": 1.0},
+        {"size": 1.2, "pitch": 1.8, "margin": 0.6}]},
+    "Metal3": {"clearance": 0.8, "passes": [
+        {"size": 3.0, "pitch": 4.8, "margin": 1.0},
+        {"size": 1.2, "pitch": 1.8, "margin": 0.6}]},
+    "Metal4": {"clearance": 0.8, "passes": [
+        {"size": 3.0, "pitch": 4.8, "margin": 1.0},
+        {"size": 1.2, "pitch": 1.8, "margin": 0.6}]},
+    "Metal5": {"clearance": 0.8, "passes": [
+        {"size": 3.0, "pitch": 4.8, "margin": 1.0},
+        {"size": 1.2, "pitch": 1.8, "margin": 0.6}]},
+}
+
+
+class TileCollector(db.TileOutputReceiver):
+    def __init__(self):
+        self.tiles = []
+
+    def put(self, ix, iy, tile, obj, dbu, clip):
+        region = obj & db.Region(tile) if clip else obj.dup()
+        self.tiles.append((ix, iy, tile, region))
+
+
+def blocked_cell(name):
+    return any(fnmatch.fnmatchcase(name, pattern) for pattern in BLOCKED_CELLS)
+
+
+def layer_index(layout, layer, datatype):
+    return layout.layer(layer, datatype)
+
+
+def recursive_shapes(layout, top, layer, datatype):
+    iterator = db.RecursiveShapeIterator(layout, top, layer_index(layout, layer, datatype))
+    for pattern in BLOCKED_CELLS:
+        iterator.unselect_cells(pattern)
+    return iterator
+
+
+def to_dbu(layout, value):
+    return int(round(value / layout.dbu))
+
+
+def fill_cell(layout, name, shapes):
+    cell = layout.create_cell(name)
+    for (layer, datatype), size, offset in shapes:
+        box = db.DBox(offset, offset, offset + size, offset + size)
+        cell.shapes(layer_index(layout, layer, datatype)).insert(box)
+    return cell
+
+
+def fill_tiles(layout, work, tiles, passes):
+    """Fills each tile's region, large pattern first, then the remaining parts"""
+    for _, _, tile, region in sorted(tiles, key=lambda entry: (entry[0], entry[1])):
+        remaining = region
+        for index, (cell, size, pitch, margin) in enumerate(passes):
+            box = db.Box(0, 0, to_dbu(layout, size), to_dbu(layout, size))
+            step = to_dbu(layout, pitch)
+            margin_dbu = to_dbu(layout, margin)
+            left = db.Region()
+            untouched = db.Region()
+            # The first pass keeps one global grid, whose boxes end exactly
+            # on the tile edges. Later passes place each leftover polygon
+            # alone, so they keep their margin from the tile edge, or they
+            # would touch the next tile's boxes.
+            if index == 0:
+                origin = db.Point(0, 0)
+            else:
+                origin = None
+                remaining &= db.Region(tile.enlarged(-margin_dbu, -margin_dbu))
+            work.fill_region(remaining, cell.cell_index(), box, db.Vector(step, 0), db.Vector(0, step),
+                             origin, left, db.Vector(margin_dbu, margin_dbu), untouched)
+            remaining = left + untouched
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("input_gds")
+    parser.add_argument("output_gds")
+    parser.add_argument("--threads", type=int, default=4)
+    arguments = parser.parse_args()
+
+    start = time.time()
+    layout = db.Layout()
+    layout.read(arguments.input_gds)
+    if len(layout.top_cells()) != 1:
+        sys.exit("fill: expected one top cell, found %d" % len(layout.top_cells()))
+    top = layout.top_cell()
+
+    # --------------------------------------------------------------------------
+    # Keep-outs
+    # --------------------------------------------------------------------------
+
+    seal = db.Region(top.shapes(layer_index(layout, *EDGE_SEAL)))
+    seal.merge()
+    if seal.is_empty():
+        sys.exit("fill: no seal ring (39/0) in %s, run seal_ring.py first" % top.name)
+    frame = seal.holes().sized(-to_dbu(layout, SEAL_CLEARANCE))
+
+    device_cells = {}
+    device_indexes = [layer_index(layout, *layer) for layer in DEVICE_LAYERS]
+
+    def has_devices(cell):
+        if cell.cell_index() not in device_cells:
+            device_cells[cell.cell_index()] = any(
+                not cell.begin_shapes_rec(index).at_end() for index in device_indexes)
+        return device_cells[cell.cell_index()]
+
+    blocked = db.Region()
+    outlines = db.Region()
+    for instance in top.each_inst():
+        if blocked_cell(instance.cell.name):
+            blocked.insert(instance.bbox())
+        elif has_devices(instance.cell):
+            outlines.insert(instance.bbox())
+    if blocked.is_empty():
+        sys.exit("fill: no macro or pad instance found in %s" % top.name)
+    blocked = blocked.sized(to_dbu(layout, BLOCK_CLEARANCE))
+    for index in device_indexes:
+        outlines.insert(top.shapes(index))
+    outlines = outlines.sized(to_dbu(layout, CELL_CLEARANCE))
+
+    # --------------------------------------------------------------------------
+    # Fill areas by tile
+    # --------------------------------------------------------------------------
+
+    processor = db.TilingProcessor()
+    processor.dbu = layout.dbu
+    processor.threads = arguments.threads
+    processor.tile_size(TILE_SIZE, TILE_SIZE)
+    processor.tile_origin(0.0, 0.0)
+    processor.tile_border(TILE_BORDER, TILE_BORDER)
+
+    # The processor holds no reference to its inputs, so they are kept here
+    inputs = {
+        "frame": frame,
+        "blocked": blocked,
+        "outlines": outlines,
+        "trans": recursive_shapes(layout, top, *TRANS),
+        "no_metal_fill": recursive_shapes(layout, top, *NO_METAL_FILL),
+    }
+    for name, layer in METALS.items():
+        for purpose, datatype in (("drawn", 0), ("pin", 2), ("no_fill", 23), ("slit", 24)):
+            inputs["%s_%s" % (name, purpose)] = recursive_shapes(layout, top, layer, datatype)
+    for name, shapes in inputs.items():
+        processor.input(name, shapes)
+    processor.var("trans_clearance", to_dbu(layout, TRANS_CLEARANCE))
+
+    collectors = {"device": TileCollector()}
+    processor.output("device", collectors["device"])
+    processor.queue("_output(device, frame - blocked - outlines)")
+
+    for name in METALS:
+        collectors[name] = TileCollector()
+        processor.output(name, collectors[name])
+        processor.var(name + "_clearance", to_dbu(layout, METAL_FILL[name]["clearance"]))
+        processor.queue(
+            "_output({0}, frame - blocked - {0}_drawn.sized({0}_clearance) - {0}_pin.sized({0}_clearance)"
+            " - {0}_no_fill - {0}_slit - trans.sized(trans_clearance) - no_metal_fill)".format(name))
+
+    processor.execute("fill areas")
+    print("fill: areas of %d tiles in %.0f s" % (len(collectors["device"].tiles), time.time() - start))
+
+    # --------------------------------------------------------------------------
+    # Patterns
+    # --------------------------------------------------------------------------
+
+    work = layout.create_cell("fill_work")
+    patterns = []
+
+    device_passes = []
+    for number, device in enumerate(DEVICE_PASSES):
+        cell = fill_cell(layout, "fill_device_%d" % number, [
+            (GATPOLY_FILL, device["poly"], 0.0),
+            (ACTIV_FILL, device["activ"], (device["poly"] - device["activ"]) / 2),
+        ])
+        patterns.append(cell.cell_index())
+        device_passes.append((cell, device["poly"], device["pitch"], device["margin"]))
+    fill_tiles(layout, work, collectors["device"].tiles, device_passes)
+
+    for name, layer in METALS.items():
+        metal_passes = []
+        for number, metal in enumerate(METAL_FILL[name]["passes"]):
+            cell = fill_cell(layout, "fill_%s_%d" % (name, number), [((layer, 22), metal["size"], 0.0)])
+            patterns.append(cell.cell_index())
+            metal_passes.append((cell, metal["size"], metal["pitch"], metal["margin"]))
+        fill_tiles(layout, work, collectors[name].tiles, metal_passes)
+
+    # Fill goes in as plain shapes of the top cell, with no cells of its own
+    work.flatten(True)
+    top.copy_shapes(work)
+    layout.delete_cell(work.cell_index())
+    for index in patterns:
+        if layout.is_valid_cell_index(index):
+            layout.delete_cell(index)
+    if len(layout.top_cells()) != 1:
+        sys.exit("fill: fill cells left behind as top cells")
+
+    # --------------------------------------------------------------------------
+    # Summary
+    # --------------------------------------------------------------------------
+
+    die_area = top.dbbox().area()
+    for name, (layer, datatype) in [("Activ", ACTIV_FILL), ("GatPoly", GATPOLY_FILL)] + \
+            [(name, (layer, 22)) for name, layer in METALS.items()]:
+        shapes = top.shapes(layer_index(layout, layer, datatype))
+        area = db.Region(shapes).area() * layout.dbu ** 2
+        if shapes.is_empty():
+            sys.exit("fill: no %s fill placed" % name)
+        print("fill: %-8s %8d shapes %12.0f um2 %6.2f %% of the die" % (name, shapes.size(), area, 100 * area / die_area))
+
+    layout.write(arguments.output_gds)
+    print("fill: done in %.0f s" % (time.time() - start))
+
+
+if __name__ == "__main__":
+    main()
