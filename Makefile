@@ -43,7 +43,7 @@ ROUTE_INPUTS     = $(BUILD_DIR)/4_cts.odb $(COMMON_TCL) $(SDC_FILES) $(STAGE_DIR
 DETAIL_INPUTS    = $(BUILD_DIR)/5_1_global.odb $(COMMON_TCL) $(SDC_FILES) $(STAGE_DIR)/detail_route.tcl
 ECO_INPUTS       = $(BUILD_DIR)/5_route.spef $(COMMON_TCL) $(SDC_FILES) $(STAGE_DIR)/eco.tcl
 ANTENNA_INPUTS   = $(BUILD_DIR)/5_3_eco.odb $(COMMON_TCL) $(SDC_FILES) $(STAGE_DIR)/antenna.tcl
-FINISH_INPUTS    = $(BUILD_DIR)/5_4_antenna.odb $(COMMON_TCL) $(SDC_FILES) $(STAGE_DIR)/finish.tcl \
+FINISH_INPUTS    = $(BUILD_DIR)/5_route.odb $(COMMON_TCL) $(SDC_FILES) $(STAGE_DIR)/finish.tcl \
                    scripts/def_to_gds.py scripts/seal_ring.py scripts/fill.py
 
 # ------------------------------------------------------------------------------
@@ -139,7 +139,9 @@ $(STAMP_DIR)/detail.sum: $(DETAIL_INPUTS) FORCE
 $(BUILD_DIR)/5_route.odb: $(STAMP_DIR)/detail.sum
 	$(call run_logged,5_2_detail,$(OPENROAD) $(STAGE_DIR)/detail_route.tcl)
 
-eco: $(BUILD_DIR)/5_3_eco.odb
+# The repair round on the routed wires does not feed the finish stage: on
+# sign-off's extraction it made setup worse (runs, run 06).
+eco: $(BUILD_DIR)/5_4_antenna.odb
 
 $(BUILD_DIR)/5_route.spef: $(BUILD_DIR)/5_route.odb $(STAGE_DIR)/extract.tcl
 	$(call run_logged,5_3_extract,$(OPENROAD) $(STAGE_DIR)/extract.tcl)

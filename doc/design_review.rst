@@ -74,9 +74,12 @@ no.  failing case                                     severity  fix             
 4 Coverage so far
 =================
 
-The bench runs named above all pass on the current RTL (bench run in the sign-off tool, all twelve runs). Finding 7
-stays open: the trial synthesis (runs, run 01) gives lanes of about 8,000 cells, not 4,000, so no accepted lane
-count reaches 31,000 cells, and four lanes are kept for the throughput goals. Finding 8 is covered as far as
-placement: every macro is placed legally in the planned orientation (runs, run 03), and global routing has not
-been run yet. Finding 11 is covered by the early sign-off run in all five modes, whose constraint, SDC and exception
-checks pass; the full timing run in every mode has not been made yet.
+The bench runs named above all pass on the frozen RTL, on RTL and in the sign-off's gate-level runs on the
+synthesized and the final netlist after the bench fix of commit 191ba6e (runs, run 05). Finding 6 is covered by the
+full sign-off run: ``spi_miso`` and ``jtag_tdo`` meet their output budgets in func at the slow corner with 10.0 ns
+and 18.2 ns to spare, and the remaining timing misses of that run lie elsewhere. Finding 7 stays open: lanes of
+about 7,600 cells give about 59,000 placed cells at four lanes, which the throughput goals need. Finding 8 is
+covered by the routed layout: every macro stands in its planned orientation, global routing had no overflow and
+detailed routing ended with no violation (runs, run 05). Finding 10 is also covered by the MBIST simulation on the
+final netlist, started through the TAP, which tests all nine macros. Finding 11 is covered by the full sign-off run
+in all five modes, whose constraint, SDC and exception checks pass.

@@ -8,7 +8,9 @@ Flow Runs
 =========
 
 The runs are given in the following table. Timing is mode ``func`` at the slow corner for setup and the fast corner
-for hold, with ideal clocks before the tree. A dash means that the stage was not reached.
+for hold, with ideal clocks before the tree. A dash means that the stage was not reached. Run 05 gives the
+sign-off figures on the extracted layout, and run 06 those of a sign-off run of the timing and layout checks alone.
+The area of run 05 (two stars) holds the macros, with 57% utilization of the core.
 
 ==== ============================ ============ ========== ========== ========== ========== ===== ============
 run  content                      stage        WNS (ns)   TNS (ns)   hold (ns)  overflow   DRC   cell area
@@ -17,4 +19,6 @@ run  content                      stage        WNS (ns)   TNS (ns)   hold (ns)  
 02   first placement, no repair   placement    -7.61      not read   not read   \-         \-    not read
 03   placement with repair        placement    -0.616     -6.927     -0.309     \-         \-    876,232 um2
 04   re-pipelined lanes, duty     placement    +0.639     0.000      -0.310     \-         \-    876,958 um2
+05   scan, tree, route, fill      sign-off     -1.843     -126.1     -0.051     0          0     1.671 mm2 \*\*
+06   repair on the routed wires   ECO route    -2.116     -231.3     -0.102     \-         0     not read
 ==== ============================ ============ ========== ========== ========== ========== ===== ============
