@@ -42,7 +42,8 @@ CTS_INPUTS       = $(BUILD_DIR)/3_place.odb $(COMMON_TCL) $(SDC_FILES) flow/comm
 ROUTE_INPUTS     = $(BUILD_DIR)/4_cts.odb $(COMMON_TCL) $(SDC_FILES) $(STAGE_DIR)/route.tcl
 DETAIL_INPUTS    = $(BUILD_DIR)/5_1_global.odb $(COMMON_TCL) $(SDC_FILES) $(STAGE_DIR)/detail_route.tcl
 ECO_INPUTS       = $(BUILD_DIR)/5_route.spef $(COMMON_TCL) $(SDC_FILES) $(STAGE_DIR)/eco.tcl
-ANTENNA_INPUTS   = $(BUILD_DIR)/5_3_eco.odb $(COMMON_TCL) $(SDC_FILES) $(STAGE_DIR)/antenna.tcl
+SHIFT_INPUTS     = $(BUILD_DIR)/5_3_eco.spef $(COMMON_TCL) $(SDC_FILES) $(STAGE_DIR)/eco.tcl
+ANTENNA_INPUTS   = $(BUILD_DIR)/5_4_shift.odb $(COMMON_TCL) $(SDC_FILES) $(STAGE_DIR)/antenna.tcl
 FINISH_INPUTS    = $(BUILD_DIR)/5_route.odb $(COMMON_TCL) $(SDC_FILES) $(STAGE_DIR)/finish.tcl \
                    scripts/def_to_gds.py scripts/seal_ring.py scripts/fill.py
 
@@ -141,22 +142,33 @@ $(BUILD_DIR)/5_route.odb: $(STAMP_DIR)/detail.sum
 
 # The repair round on the routed wires does not feed the finish stage: on
 # sign-off's extraction it made setup worse (runs, run 06).
-eco: $(BUILD_DIR)/5_4_antenna.odb
+eco: $(BUILD_DIR)/5_5_antenna.odb
 
 $(BUILD_DIR)/5_route.spef: $(BUILD_DIR)/5_route.odb $(STAGE_DIR)/extract.tcl
-	$(call run_logged,5_3_extract,$(OPENROAD) $(STAGE_DIR)/extract.tcl)
+	$(call run_logged,5_3_extract,env EXTRACT_STAGE=5_route $(OPENROAD) $(STAGE_DIR)/extract.tcl)
 
 $(STAMP_DIR)/eco.sum: $(ECO_INPUTS) FORCE
 	$(call update_stamp,$@,$(ECO_INPUTS))
 
 $(BUILD_DIR)/5_3_eco.odb: $(STAMP_DIR)/eco.sum
-	$(call run_logged,5_3_eco,$(OPENROAD) $(STAGE_DIR)/eco.tcl)
+	$(call run_logged,5_3_eco,env ECO_MODE=flow ECO_INPUT=5_route ECO_OUTPUT=5_3_eco \
+	    $(OPENROAD) $(STAGE_DIR)/eco.tcl)
+
+$(BUILD_DIR)/5_3_eco.spef: $(BUILD_DIR)/5_3_eco.odb $(STAGE_DIR)/extract.tcl
+	$(call run_logged,5_4_extract,env EXTRACT_STAGE=5_3_eco $(OPENROAD) $(STAGE_DIR)/extract.tcl)
+
+$(STAMP_DIR)/shift.sum: $(SHIFT_INPUTS) FORCE
+	$(call update_stamp,$@,$(SHIFT_INPUTS))
+
+$(BUILD_DIR)/5_4_shift.odb: $(STAMP_DIR)/shift.sum
+	$(call run_logged,5_4_shift,env ECO_MODE=shift ECO_INPUT=5_3_eco ECO_OUTPUT=5_4_shift \
+	    $(OPENROAD) $(STAGE_DIR)/eco.tcl)
 
 $(STAMP_DIR)/antenna.sum: $(ANTENNA_INPUTS) FORCE
 	$(call update_stamp,$@,$(ANTENNA_INPUTS))
 
-$(BUILD_DIR)/5_4_antenna.odb: $(STAMP_DIR)/antenna.sum
-	$(call run_logged,5_4_antenna,$(OPENROAD) $(STAGE_DIR)/antenna.tcl)
+$(BUILD_DIR)/5_5_antenna.odb: $(STAMP_DIR)/antenna.sum
+	$(call run_logged,5_5_antenna,$(OPENROAD) $(STAGE_DIR)/antenna.tcl)
 
 $(STAMP_DIR)/finish.sum: $(FINISH_INPUTS) FORCE
 	$(call update_stamp,$@,$(FINISH_INPUTS))

@@ -43,3 +43,12 @@ source constraints/crossings.sdc
 set_input_delay -clock clk 0.0 [get_ports test_mode]
 set_false_path -from [get_ports test_mode]
 
+
+# ------------------------------------------------------------------------------
+# Repair limits
+# ------------------------------------------------------------------------------
+
+# The kit's transition limit of 2.5 ns lets repair leave long nets on small
+# drivers, and each such stage cost over 1 ns at the slow corner in run 05.
+# The flow repairs to a tighter limit, which sign-off does not apply.
+set_max_transition 0.75 [current_design]

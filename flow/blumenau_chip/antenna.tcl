@@ -10,7 +10,7 @@ source flow/common/procs.tcl
 set_thread_count $thread_count
 
 set ::clock_tree_built 1
-load_stage 5_3_eco.odb
+load_stage 5_4_shift.odb
 set_dont_use $dont_use_cells
 
 set_routing_layers -signal $route_layer_bottom-$signal_layer_top \
@@ -34,4 +34,4 @@ for {set round 0} {$round < 2} {incr round} {
 check_antennas -report_file $report_dir/eco_antenna.rpt
 check_placement
 
-save_stage 5_4_antenna.odb
+save_stage 5_5_antenna.odb

@@ -173,10 +173,31 @@ detailed_placement
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
+# Leaf balance
+# ------------------------------------------------------------------------------
+
+# The tree builder spreads the leaves of one tree over about 0.35 ns, and the
+# gated trees over more. Each leaf whose sinks arrive over 0.25 ns ahead of
+# the latest sink of clk gets delay buffers in front of it.
+set clk_roots [list $register_net]
+foreach iterm $branch_pins {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+        lappend clk_roots [[$inst findITerm GCLK] getNet]
+    }
+}
+lassign [pad_early_leaves $clk_roots 0.25 slow $delay_buffer] leaves padded inserted latest
+puts [format "%d of %d leaves padded with %d buffers, latest sink at %.3f ns" \
+    $padded $leaves $inserted $latest]
+
+detailed_placement
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
 # Timing repair
 # ------------------------------------------------------------------------------
 
-repair_timing -setup -setup_margin 0.0
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
@@ -228,7 +249,7 @@ exec openroad -no_init -no_splash -threads $thread_count << {
         set_dont_use $dont_use_cells
         estimate_parasitics -placement
 
-        repair_timing -hold -hold_margin $hold_margin
+        repair_timing -hold -hold_margin $shift_hold_margin
         detailed_placement
         check_placement -verbose
         global_connect

@@ -9,16 +9,27 @@ source flow/common/procs.tcl
 
 set_thread_count $thread_count
 
+# The functional round repairs slew, capacitance, setup and hold in the
+# flow's constraints. The shift round repairs hold alone in shift mode, whose
+# constraints cannot share a session with the flow's.
+set eco_mode   $::env(ECO_MODE)
+set eco_input  $::env(ECO_INPUT)
+set eco_output $::env(ECO_OUTPUT)
+if {$eco_mode eq "shift"} {
+    set flow_mode shift
+    set flow_sdc  constraints/$flow_mode.sdc
+}
+
 set ::clock_tree_built 1
-load_stage 5_route.odb
+load_stage $eco_input.odb
 set_dont_use $dont_use_cells
 
 set block [ord::get_db_block]
 
 set_routing_layers -signal $route_layer_bottom-$signal_layer_top \
     -clock $route_layer_bottom-$signal_layer_top
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.50
+set_global_routing_layer_adjustment Metal2 0.55
+set_global_routing_layer_adjustment Metal3 0.40
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
@@ -26,16 +37,30 @@ set_global_routing_layer_adjustment Metal5 0.15
 # Parasitics of the routed wires
 # ------------------------------------------------------------------------------
 
-# The placement estimate read 0.27 ns of setup slack where the extracted
-# wires gave -1.84 ns, so this round repairs against an extraction, made by
-# flow/blumenau_chip/extract.tcl in a session of its own. The kit's
-# extraction rules hold one nominal model. The slow corner's wires are about
-# 11% more resistive, which cost up to 0.6 ns on the longest paths, so setup
-# is repaired with a margin.
-read_spef -corner slow $build_dir/5_route.spef
-read_spef -corner fast $build_dir/5_route.spef
+# On a routed database the resizer keeps the annotated parasitics of each net
+# until it changes the net, and estimates the changed ones from incremental
+# global routing, with the scaled wire model.
 
-write_slack_summary $report_dir/eco_before.txt "flow/blumenau_chip/eco.tcl before repair, mode $flow_mode"
+# The extraction is nominal. Sign-off scales its capacitance by 1.12 at the
+# slow corner and by 0.88 at the fast one, through the SPEF's unit line, and
+# so does this round.
+foreach {corner unit} {slow 1.12 fast 0.88} {
+    set input [open $build_dir/$eco_input.spef]
+    set output [open $build_dir/$eco_input.$corner.spef w]
+    while {[gets $input line] >= 0} {
+        if {[string match {\*C_UNIT *} $line]} {
+            set line "*C_UNIT $unit PF"
+        }
+        puts $output $line
+    }
+    close $input
+    close $output
+    read_spef -corner $corner $build_dir/$eco_input.$corner.spef
+    file delete $build_dir/$eco_input.$corner.spef
+}
+
+write_slack_summary $report_dir/${eco_output}_before.txt \
+    "flow/blumenau_chip/eco.tcl before repair, mode $flow_mode"
 
 # ------------------------------------------------------------------------------
 # Repair
@@ -64,9 +89,16 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 0.3
-repair_timing -hold -hold_margin $hold_margin
+if {$eco_mode eq "shift"} {
+    repair_timing -hold -hold_margin $hold_margin
+} else {
+    repair_design -slew_margin 20 -cap_margin 20
+    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -hold -hold_margin $hold_margin
+}
+
+write_slack_summary $report_dir/${eco_output}_repaired.txt \
+    "flow/blumenau_chip/eco.tcl after repair with changed nets estimated, mode $flow_mode"
 
 # Legalizing moves few old cells, and their nets are found below like the
 # new ones
@@ -115,12 +147,11 @@ global_route -end_incremental
 filler_placement $filler_cells
 global_connect
 check_placement
-save_stage 5_3_eco_placed.odb
 
 detailed_route \
-    -output_drc $report_dir/eco_drc.rpt \
+    -output_drc $report_dir/${eco_output}_drc.rpt \
     -droute_end_iter 64 \
     -verbose 1
-check_antennas -report_file $report_dir/eco_antenna.rpt
+check_antennas -report_file $report_dir/${eco_output}_antenna.rpt
 
-save_stage 5_3_eco.odb
+save_stage $eco_output.odb

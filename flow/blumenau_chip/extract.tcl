@@ -1,6 +1,6 @@
 # ==============================================================================
 # extract.tcl
-# Parasitics of the routed wires for the repair round
+# Parasitics of the routed wires for a repair round
 # ==============================================================================
 
 source flow/common/settings.tcl
@@ -9,7 +9,8 @@ source flow/common/procs.tcl
 
 set_thread_count $thread_count
 
-read_db $build_dir/5_route.odb
+set stage $::env(EXTRACT_STAGE)
+read_db $build_dir/$stage.odb
 
 # The extractor reorders the wires that it reads into trees with jumps, which
 # the detailed router later refuses (DRT-1010), so it runs in a session of its
@@ -20,4 +21,4 @@ dict for {layer ohms} $via_ohms {
 }
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $kit_tech/librelane/openrcx/IHP_rcx_patterns.rules
-write_spef $build_dir/5_route.spef
+write_spef $build_dir/$stage.spef

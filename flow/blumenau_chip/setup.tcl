@@ -146,6 +146,24 @@ set lane_fences      0
 set clock_root_buffer sg13g2_buf_16
 set clock_buffers     {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set hold_margin       0.05
+set setup_margin      0.10
+
+# Shift hold is repaired on the placement estimate, against a tree whose
+# routed insertion came out later than estimated, so it keeps a wider margin.
+set shift_hold_margin 0.15
+
+# ------------------------------------------------------------------------------
+# Wire parasitics
+# ------------------------------------------------------------------------------
+
+# The kit's wire model undercounts long routed nets against the extraction
+# that sign-off reads. On the routed run 05 database, nets estimated above
+# 0.1 pF extracted 1.46 times their estimate (median), and nets under 5 fF
+# matched. That comparison was at the slow corner, whose extraction holds 1.12
+# times the nominal capacitance, and the fast one 0.88 times. Metal
+# capacitance and resistance are scaled for every estimate.
+set wire_cap_scale {slow 1.40 fast 1.10}
+set wire_res_scale 1.20
 
 # Layer adjustment on Metal2 to Metal5 for global routing
 set route_adjustment  0.3

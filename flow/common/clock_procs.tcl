@@ -349,6 +349,65 @@ proc balance_branch {clock_pin target corner buffer_cell} {
     return $count
 }
 
+# Buffers in front of each leaf buffer below the root nets whose sinks arrive
+# more than the window ahead of the latest of them, until its earliest sink
+# enters the window or its latest sink would pass the latest of all
+proc pad_early_leaves {root_nets window corner buffer_cell} {
+    set leaves {}
+    foreach root $root_nets {
+        foreach net [buffered_tree_nets $root] {
+            set driver [[$net getFirstOutput] getInst]
+            if {![is_clock_buffer $driver]} {
+                continue
+            }
+            set sinks {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal] && ![is_clock_buffer [$iterm getInst]]} {
+                    lappend sinks [timing_pin $iterm]
+                }
+            }
+            if {[llength $sinks]} {
+                lappend leaves [list $driver $sinks]
+            }
+        }
+    }
+    set latest 0.0
+    foreach leaf $leaves {
+        foreach pin [lindex $leaf 1] {
+            set latest [expr {max($latest, [lindex [clock_arrival $pin $corner] 1])}]
+        }
+    }
+
+    set padded 0
+    set inserted 0
+    foreach leaf $leaves {
+        lassign $leaf driver sinks
+        set input [timing_pin [$driver findITerm A]]
+        lassign [$driver getLocation] x y
+        set location [list [to_microns $x] [to_microns $y]]
+        set count 0
+        set step 0.08
+        while {1} {
+            set arrivals [lmap pin $sinks {lindex [clock_arrival $pin $corner] 1}]
+            set early [expr {$latest - $window - [tcl::mathfunc::min {*}$arrivals]}]
+            set room  [expr {$latest - [tcl::mathfunc::max {*}$arrivals]}]
+            if {$early <= 0.0 || $room < $step || $count >= 8} {
+                break
+            }
+            insert_buffer -buffer_cell $buffer_cell -load_pins $input -location $location \
+                -buffer_name clock_pad
+            set step [expr {[tcl::mathfunc::max {*}[lmap pin $sinks {lindex [clock_arrival $pin $corner] 1}]] \
+                - [tcl::mathfunc::max {*}$arrivals]}]
+            incr count
+        }
+        if {$count} {
+            incr padded
+            incr inserted $count
+        }
+    }
+    return [list [llength $leaves] $padded $inserted $latest]
+}
+
 # Moves sinks that the tree builder left on a branch net, up to hundreds of
 # um from its buffer, behind a leaf buffer of their own, so that they sit as
 # deep as the sinks of the leaves beside them

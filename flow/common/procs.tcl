@@ -41,7 +41,36 @@ proc load_stage {database} {
     if {[regexp {STA-\d+\][^\n]* not found} $messages]} {
         error "$flow_sdc names objects that do not exist"
     }
-    source $kit_flow/setRC.tcl
+    scale_wire_rc $kit_flow/setRC.tcl
+}
+
+# The kit's wire model with its metal values scaled for each corner. Via
+# resistances stay.
+proc scale_wire_rc {file} {
+    global wire_cap_scale wire_res_scale
+    set channel [open $file]
+    set lines [split [read $channel] \n]
+    close $channel
+    dict for {corner cap_scale} $wire_cap_scale {
+        foreach line $lines {
+            if {![regexp {^\s*set_(layer|wire)_rc\s} $line]} {
+                continue
+            }
+            set scale [dict create -resistance $wire_res_scale -capacitance $cap_scale]
+            if {[lsearch $line -via] >= 0} {
+                set scale [dict create]
+            }
+            set command [list [lindex $line 0] -corner $corner]
+            foreach word [lrange $line 1 end] {
+                set option [lindex $command end]
+                if {[dict exists $scale $option]} {
+                    set word [expr {$word * [dict get $scale $option]}]
+                }
+                lappend command $word
+            }
+            {*}$command
+        }
+    }
 }
 
 proc save_stage {database} {
