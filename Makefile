@@ -140,8 +140,9 @@ $(STAMP_DIR)/detail.sum: $(DETAIL_INPUTS) FORCE
 $(BUILD_DIR)/5_route.odb: $(STAMP_DIR)/detail.sum
 	$(call run_logged,5_2_detail,$(OPENROAD) $(STAGE_DIR)/detail_route.tcl)
 
-# The repair round on the routed wires does not feed the finish stage: on
-# sign-off's extraction it made setup worse (runs, run 06).
+# Repair rounds on the routed wires, each on a fresh extraction: functional
+# repair, then shift-mode hold, then antenna rounds. They do not feed the
+# finish stage yet, which stays on the routing of run 08.
 eco: $(BUILD_DIR)/5_5_antenna.odb
 
 $(BUILD_DIR)/5_route.spef: $(BUILD_DIR)/5_route.odb $(STAGE_DIR)/extract.tcl

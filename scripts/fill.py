@@ -53,6 +53,16 @@ CELL_CLEARANCE = 1.5
 
 TRANS_CLEARANCE = 1.0
 
+# The core's and the outside's grids differ, so they stand apart
+CORE_GAP = 1.0
+
+# Where two keep-outs meet corner to corner, the fill area falls into pieces
+# that touch at a point, and squares on both sides came closer than the
+# 0.42 of MFil.b (run 07: 21 on Metal2, 4 on Metal3, 14 on Metal4). Each
+# piece is shrunk by half that spacing, which adds to each layer's clearance
+# from its own metal below.
+HALF_SPACE = 0.21
+
 # Tile edge, a multiple of every fixed fill pitch
 TILE_SIZE   = 240.0
 TILE_BORDER = 5.0
@@ -69,28 +79,44 @@ DEVICE_PASSES = [
     {"poly": 2.0, "activ": 1.6, "pitch": 3.0, "margin": 1.0},
 ]
 
-# Squares of 1.0 to 5.0 at 0.42 spacing at least (MFil.a1, MFil.a2, MFil.b).
-# Metal1 is left only between cell shapes and over the rails' gaps, so it
-# takes a closer clearance and a pass that fits a row's free height. The pad
-# ring holds a quarter of the die in Metal3 to Metal5 already, so those get a
-# sparser grid to stay under the 60 % of Mn.k.
+# Squares of 1.0 to 5.0 at 0.42 spacing at least (MFil.a1, MFil.a2, MFil.b,
+# MFil.c). Metal1 is left only between cell shapes and over the rails' gaps,
+# so it takes a closer clearance and a pass that fits a row's free height.
+# Inside the core the routing leaves little room, and run 07 read 20 to 24 %
+# of Metal2 and Metal3 in its 800 um windows against the 25 % of MFil.h, and
+# 28.7 % of Metal2 over the die against the 35 % of M2.j, so the core gets
+# the densest grid, and Metal5 a closer one. The pad ring holds 85 % of
+# Metal3 to Metal5 already, so outside the core those keep a sparser grid to
+# stay under the 75 % of MFil.k and the 60 % of Mn.k over the die.
+DENSE_PASSES = [
+    {"size": 3.5, "pitch": 4.0, "margin": 0.5},
+    {"size": 1.5, "pitch": 2.0, "margin": 0.5},
+    {"size": 1.0, "pitch": 1.5, "margin": 0.5}]
+SPARSE_PASSES = [
+    {"size": 3.0, "pitch": 4.8, "margin": 1.0},
+    {"size": 1.2, "pitch": 1.8, "margin": 0.6}]
+
+# Metal2 has no room to spare over the die (run 08: 34.72 % with the dense
+# grid against the 35 % of M2.j), so it takes larger squares and the closest
+# clearance that the shrink below still keeps over 0.42
+METAL2_PASSES = [
+    {"size": 4.5, "pitch": 5.0, "margin": 0.5},
+    {"size": 2.5, "pitch": 3.0, "margin": 0.5}] + DENSE_PASSES[1:]
+
+# Strips of the least width run along the layer's routing direction, between
+# the wires
+VERTICAL_STRIPS   = [{"size": (1.0, 4.0), "pitch": (1.5, 4.5), "margin": 0.5}]
+HORIZONTAL_STRIPS = [{"size": (4.0, 1.0), "pitch": (4.5, 1.5), "margin": 0.5}]
+
 METAL_FILL = {
-    "Metal1": {"clearance": 0.5, "passes": [
+    "Metal1": {"clearance": 0.3, "core": None, "outside": [
         {"size": 3.0, "pitch": 4.0, "margin": 1.0},
         {"size": 2.0, "pitch": 2.6, "margin": 0.6},
         {"size": 1.0, "pitch": 1.5, "margin": 0.5}]},
-    "Metal2": {"clearance": 0.8, "passes": [
-        {"size": 3.0, "pitch": 4.0, "margin": 1.0},
-        {"size": 1.2, "pitch": 1.8, "margin": 0.6}]},
-    "Metal3": {"clearance": 0.8, "passes": [
-        {"size": 3.0, "pitch": 4.8, "margin": 1.0},
-        {"size": 1.2, "pitch": 1.8, "margin": 0.6}]},
-    "Metal4": {"clearance": 0.8, "passes": [
-        {"size": 3.0, "pitch": 4.8, "margin": 1.0},
-        {"size": 1.2, "pitch": 1.8, "margin": 0.6}]},
-    "Metal5": {"clearance": 0.8, "passes": [
-        {"size": 3.0, "pitch": 4.8, "margin": 1.0},
-        {"size": 1.2, "pitch": 1.8, "margin": 0.6}]},
+    "Metal2": {"clearance": 0.22, "core": None, "outside": METAL2_PASSES + VERTICAL_STRIPS},
+    "Metal3": {"clearance": 0.25, "core": DENSE_PASSES + HORIZONTAL_STRIPS, "outside": SPARSE_PASSES},
+    "Metal4": {"clearance": 0.6, "core": None, "outside": SPARSE_PASSES},
+    "Metal5": {"clearance": 0.3, "core": DENSE_PASSES[:1] + SPARSE_PASSES[1:], "outside": SPARSE_PASSES},
 }
 
 
@@ -122,10 +148,15 @@ def to_dbu(layout, value):
     return int(round(value / layout.dbu))
 
 
+def pair(value):
+    return value if isinstance(value, tuple) else (value, value)
+
+
 def fill_cell(layout, name, shapes):
     cell = layout.create_cell(name)
     for (layer, datatype), size, offset in shapes:
-        box = db.DBox(offset, offset, offset + size, offset + size)
+        width, height = pair(size)
+        box = db.DBox(offset, offset, offset + width, offset + height)
         cell.shapes(layer_index(layout, layer, datatype)).insert(box)
     return cell
 
@@ -135,8 +166,9 @@ def fill_tiles(layout, work, tiles, passes):
     for _, _, tile, region in sorted(tiles, key=lambda entry: (entry[0], entry[1])):
         remaining = region
         for index, (cell, size, pitch, margin) in enumerate(passes):
-            box = db.Box(0, 0, to_dbu(layout, size), to_dbu(layout, size))
-            step = to_dbu(layout, pitch)
+            width, height = pair(size)
+            pitch_x, pitch_y = pair(pitch)
+            box = db.Box(0, 0, to_dbu(layout, width), to_dbu(layout, height))
             margin_dbu = to_dbu(layout, margin)
             left = db.Region()
             untouched = db.Region()
@@ -149,7 +181,8 @@ def fill_tiles(layout, work, tiles, passes):
             else:
                 origin = None
                 remaining &= db.Region(tile.enlarged(-margin_dbu, -margin_dbu))
-            work.fill_region(remaining, cell.cell_index(), box, db.Vector(step, 0), db.Vector(0, step),
+            work.fill_region(remaining, cell.cell_index(), box, db.Vector(to_dbu(layout, pitch_x), 0),
+                             db.Vector(0, to_dbu(layout, pitch_y)),
                              origin, left, db.Vector(margin_dbu, margin_dbu), untouched)
             remaining = left + untouched
 
@@ -200,6 +233,7 @@ def main():
     for index in device_indexes:
         outlines.insert(top.shapes(index))
     outlines = outlines.sized(to_dbu(layout, CELL_CLEARANCE))
+    core = db.Region(outlines.bbox())
 
     # --------------------------------------------------------------------------
     # Fill areas by tile
@@ -219,6 +253,7 @@ def main():
         "outlines": outlines,
         "trans": recursive_shapes(layout, top, *TRANS),
         "no_metal_fill": recursive_shapes(layout, top, *NO_METAL_FILL),
+        "core": core,
     }
     for name, layer in METALS.items():
         for purpose, datatype in (("drawn", 0), ("pin", 2), ("no_fill", 23), ("slit", 24)):
@@ -226,18 +261,27 @@ def main():
     for name, shapes in inputs.items():
         processor.input(name, shapes)
     processor.var("trans_clearance", to_dbu(layout, TRANS_CLEARANCE))
+    processor.var("core_gap", to_dbu(layout, CORE_GAP))
+    processor.var("half_space", to_dbu(layout, HALF_SPACE))
 
     collectors = {"device": TileCollector()}
     processor.output("device", collectors["device"])
     processor.queue("_output(device, frame - blocked - outlines)")
 
     for name in METALS:
-        collectors[name] = TileCollector()
-        processor.output(name, collectors[name])
         processor.var(name + "_clearance", to_dbu(layout, METAL_FILL[name]["clearance"]))
-        processor.queue(
-            "_output({0}, frame - blocked - {0}_drawn.sized({0}_clearance) - {0}_pin.sized({0}_clearance)"
-            " - {0}_no_fill - {0}_slit - trans.sized(trans_clearance) - no_metal_fill)".format(name))
+        area = ("(frame - blocked - {0}_drawn.sized({0}_clearance) - {0}_pin.sized({0}_clearance)"
+                " - {0}_no_fill - {0}_slit - trans.sized(trans_clearance) - no_metal_fill).sized(-half_space)"
+                ).format(name)
+        for part, selection in (("core", " & core"), ("outside", " - core.sized(core_gap)")):
+            if METAL_FILL[name]["core"] is None:
+                if part == "core":
+                    continue
+                selection = ""
+            key = "%s_%s" % (name, part)
+            collectors[key] = TileCollector()
+            processor.output(key, collectors[key])
+            processor.queue("_output(%s, %s%s)" % (key, area, selection))
 
     processor.execute("fill areas")
     print("fill: areas of %d tiles in %.0f s" % (len(collectors["device"].tiles), time.time() - start))
@@ -260,12 +304,16 @@ def main():
     fill_tiles(layout, work, collectors["device"].tiles, device_passes)
 
     for name, layer in METALS.items():
-        metal_passes = []
-        for number, metal in enumerate(METAL_FILL[name]["passes"]):
-            cell = fill_cell(layout, "fill_%s_%d" % (name, number), [((layer, 22), metal["size"], 0.0)])
-            patterns.append(cell.cell_index())
-            metal_passes.append((cell, metal["size"], metal["pitch"], metal["margin"]))
-        fill_tiles(layout, work, collectors[name].tiles, metal_passes)
+        for part in ("core", "outside"):
+            key = "%s_%s" % (name, part)
+            if key not in collectors:
+                continue
+            metal_passes = []
+            for number, metal in enumerate(METAL_FILL[name][part]):
+                cell = fill_cell(layout, "fill_%s_%s_%d" % (name, part, number), [((layer, 22), metal["size"], 0.0)])
+                patterns.append(cell.cell_index())
+                metal_passes.append((cell, metal["size"], metal["pitch"], metal["margin"]))
+            fill_tiles(layout, work, collectors[key].tiles, metal_passes)
 
     # Fill goes in as plain shapes of the top cell, with no cells of its own
     work.flatten(True)
@@ -289,6 +337,11 @@ def main():
         if shapes.is_empty():
             sys.exit("fill: no %s fill placed" % name)
         print("fill: %-8s %8d shapes %12.0f um2 %6.2f %% of the die" % (name, shapes.size(), area, 100 * area / die_area))
+    for name, layer in METALS.items():
+        metal = db.Region(top.begin_shapes_rec(layer_index(layout, layer, 0)))
+        metal += db.Region(top.shapes(layer_index(layout, layer, 22)))
+        metal.merge()
+        print("fill: %-8s drawn and fill %6.2f %% of the die" % (name, 100 * metal.area() * layout.dbu ** 2 / die_area))
 
     layout.write(arguments.output_gds)
     print("fill: done in %.0f s" % (time.time() - start))
