@@ -432,8 +432,10 @@ clock gate drives a tree of its own with 5 to 6 levels, and in scan mode the mux
 the TAP tree (2 levels). The SRAM clock pins (``A_CLK`` and ``A_BIST_CLK``) are kept off the tree builder, which
 would give them an early branch of their own, and each macro hangs on a copy of the nearest register-tree leaf
 buffer. One to four ``sg13g2_buf_4`` in front of each clock gate and mux input bring the middle of their sinks'
-arrivals to that of the register tree. ``spi_sck`` and ``jtag_tck`` reach their muxes through a trunk from a buffer
-below their pad. Hold repair adds delay on data paths only, in the functional constraints and then in shift mode.
+arrivals to that of the register tree. Then each leaf buffer of ``clk`` whose sinks arrive more than 0.25 ns ahead
+of the latest sink gets ``sg13g2_buf_4`` delay buffers in front of it, at most eight. ``spi_sck`` and ``jtag_tck``
+reach their muxes through a trunk from a buffer below their pad. Hold repair adds delay on data paths only, in the
+functional constraints and then in shift mode.
 
 The falling-edge ``jtag_tdo`` registers have the longest insertion in shift, because the input pad's falling edge is
 about 0.55 ns slower than its rising edge at the slow corner.
