@@ -10,15 +10,20 @@ Flow Runs
 The runs are given in the following table. Timing is mode ``func`` at the slow corner for setup and the fast corner
 for hold, with ideal clocks before the tree. A dash means that the stage was not reached. Run 05 gives the
 sign-off figures on the extracted layout, and run 06 those of a sign-off run of the timing and layout checks alone.
-The area of run 05 (two stars) holds the macros, with 57% utilization of the core.
+The area of runs 05, 07 and 08 (two stars) holds the macros, with 57% and 60% utilization of the core. Run 07 judged
+run 05's routing again, to the DRC and LVS verdicts. Run 08's hold (one star) is that of func at the fast corner;
+shift and capture miss by 0.212 ns there. Run 08's DRC count (three stars) is that of the main rules and density;
+the extra rules were not run on it.
 
-==== ============================ ============ ========== ========== ========== ========== ===== ============
-run  content                      stage        WNS (ns)   TNS (ns)   hold (ns)  overflow   DRC   cell area
-==== ============================ ============ ========== ========== ========== ========== ===== ============
-01   trial synthesis, LANES = 4   synthesis    \-         \-         \-         \-         \-    742,299 um2
-02   first placement, no repair   placement    -7.61      not read   not read   \-         \-    not read
-03   placement with repair        placement    -0.616     -6.927     -0.309     \-         \-    876,232 um2
-04   re-pipelined lanes, duty     placement    +0.639     0.000      -0.310     \-         \-    876,958 um2
-05   scan, tree, route, fill      sign-off     -1.843     -126.1     -0.051     0          0     1.671 mm2 \*\*
-06   repair on the routed wires   ECO route    -2.116     -231.3     -0.102     \-         0     not read
-==== ============================ ============ ========== ========== ========== ========== ===== ============
+==== ============================ ============ ========== ========== ========== ========== ========= ============
+run  content                      stage        WNS (ns)   TNS (ns)   hold (ns)  overflow   DRC       cell area
+==== ============================ ============ ========== ========== ========== ========== ========= ============
+01   trial synthesis, LANES = 4   synthesis    \-         \-         \-         \-         \-        742,299 um2
+02   first placement, no repair   placement    -7.61      not read   not read   \-         \-        not read
+03   placement with repair        placement    -0.616     -6.927     -0.309     \-         \-        876,232 um2
+04   re-pipelined lanes, duty     placement    +0.639     0.000      -0.310     \-         \-        876,958 um2
+05   scan, tree, route, fill      sign-off     -1.843     -126.1     -0.051     0          0         1.671 mm2 \*\*
+06   repair on the routed wires   ECO route    -2.116     -231.3     -0.102     \-         0         not read
+07   run 05 layout, new fill      sign-off     -1.843     -126.1     -0.051     \-         56        1.671 mm2 \*\*
+08   wire model, leaf balance     sign-off     +0.260     0.000      +0.028 \*  0          0 \*\*\*  1.759 mm2 \*\*
+==== ============================ ============ ========== ========== ========== ========== ========= ============
