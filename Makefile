@@ -44,7 +44,7 @@ DETAIL_INPUTS    = $(BUILD_DIR)/5_1_global.odb $(COMMON_TCL) $(SDC_FILES) $(STAG
 ECO_INPUTS       = $(BUILD_DIR)/5_route.spef $(COMMON_TCL) $(SDC_FILES) $(STAGE_DIR)/eco.tcl
 SHIFT_INPUTS     = $(BUILD_DIR)/5_3_eco.spef $(COMMON_TCL) $(SDC_FILES) $(STAGE_DIR)/eco.tcl
 ANTENNA_INPUTS   = $(BUILD_DIR)/5_4_shift.odb $(COMMON_TCL) $(SDC_FILES) $(STAGE_DIR)/antenna.tcl
-FINISH_INPUTS    = $(BUILD_DIR)/5_route.odb $(COMMON_TCL) $(SDC_FILES) $(STAGE_DIR)/finish.tcl \
+FINISH_INPUTS    = $(BUILD_DIR)/5_5_antenna.odb $(COMMON_TCL) $(SDC_FILES) $(STAGE_DIR)/finish.tcl \
                    scripts/def_to_gds.py scripts/seal_ring.py scripts/fill.py
 
 # ------------------------------------------------------------------------------
@@ -141,8 +141,8 @@ $(BUILD_DIR)/5_route.odb: $(STAMP_DIR)/detail.sum
 	$(call run_logged,5_2_detail,$(OPENROAD) $(STAGE_DIR)/detail_route.tcl)
 
 # Repair rounds on the routed wires, each on a fresh extraction: functional
-# repair, then shift-mode hold, then antenna rounds. They do not feed the
-# finish stage yet, which stays on the routing of run 08.
+# repair, then shift-mode hold, then antenna rounds. They feed the finish
+# stage.
 eco: $(BUILD_DIR)/5_5_antenna.odb
 
 $(BUILD_DIR)/5_route.spef: $(BUILD_DIR)/5_route.odb $(STAGE_DIR)/extract.tcl

@@ -115,5 +115,8 @@ Insertion and skew failed as given in section 4.
 The ECO rounds ran outside the finish stage. The functional round found nothing to repair in setup (+0.230 ns on the
 extraction, with the flow's constraints) and repaired hold to +0.050 ns on 693 rerouted nets. The shift round
 repaired the shift-mode hold from -0.236 ns on the extraction to +0.051 ns on 5_4_shift.odb, and its detailed
-route ended with 0 violations. Neither round has been judged by sign-off yet, and the antenna round after them was
-still running when this record was written.
+route ended with 0 violations. ``signoff run --only slack,electrical,clocks -D final=5_4_shift``
+(build/signoff/run08_shift) then found every setup and hold item met in all five modes, with the two SRAM output
+misses gone and one new capacitance miss at a repair buffer (``wire33382/X``, 328.1 fF against 300 fF). The
+clock-pin slew miss stayed (194.8 ps on 4 pins). The antenna round after the two rounds took 2,795 s and left one
+net violation. The finish stage now reads that round's database, but no GDS of it has been judged.

@@ -10,7 +10,7 @@ source flow/common/procs.tcl
 set_thread_count $thread_count
 
 set ::clock_tree_built 1
-load_stage 5_route.odb
+load_stage 5_5_antenna.odb
 
 # ------------------------------------------------------------------------------
 # Names
