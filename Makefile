@@ -3,7 +3,10 @@
 # Flow stages of the BLUMENAU-MPC chip
 # ==============================================================================
 
-NUM_CORES  ?= 8
+# Flow threads, pinned: a stage repeats exactly only at a fixed thread count.
+# Fourteen of the machine's fifteen cores; CI runs its placement at eight
+# beside the function checks.
+NUM_CORES  ?= 14
 BUILD_DIR  ?= build/flow
 FLOW_HOME  ?= /opt/orfs/flow
 PDK_ROOT   ?= /opt/pdk
@@ -255,12 +258,14 @@ early: $(BUILD_DIR)/3_place.odb
 # CI stops at global placement, and the function checks run beside the flow.
 # The sub-make keeps going after a failure, so a failed check never stops the
 # flow, and each part's output is printed whole when it ends.
-CI_CHECK_JOBS = 6
+CI_CHECK_JOBS   = 6
+CI_FLOW_THREADS = 8
 
 .PHONY: ci-placement ci-function
 
 ci:
-	$(MAKE) --no-print-directory --keep-going --output-sync=target -j 2 ci-placement ci-function
+	$(MAKE) --no-print-directory --keep-going --output-sync=target -j 2 NUM_CORES=$(CI_FLOW_THREADS) \
+	    ci-placement ci-function
 
 $(BUILD_DIR)/3_1_global.odb: $(STAMP_DIR)/place.sum
 	$(call run_logged,3_1_global_ci,env PLACE_GLOBAL_ONLY=1 $(OPENROAD) $(STAGE_DIR)/place.tcl)
@@ -279,12 +284,22 @@ ci-function:
 	    --out build/signoff/blumenau_chip.ci || status=1; \
 	exit $$status
 
-# The sign-off command and the project's own checks both run, and the target
-# fails after them if either failed.
+# The sign-off command and the project's own checks run side by side, the
+# checks one after another at their own four threads, and the target fails
+# after both if either failed. Each prints its start and end time.
+SIGNOFF_JOBS = 11
+
 signoff: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds
+	@mkdir -p $(LOG_DIR)
+	@echo "signoff: flow done $$(date -u +%FT%TZ)"
 	@status=0; \
-	signoff run signoff/blumenau_chip.toml -j $(NUM_CORES) --out build/signoff/blumenau_chip || status=1; \
-	$(MAKE) checks || status=1; \
+	( $(MAKE) --no-print-directory checks > $(LOG_DIR)/checks.log 2>&1; \
+	  echo $$? > $(LOG_DIR)/checks.status; echo "checks: done $$(date -u +%FT%TZ)" ) & \
+	signoff run signoff/blumenau_chip.toml -j $(SIGNOFF_JOBS) --out build/signoff/blumenau_chip || status=1; \
+	echo "signoff: sign-off run done $$(date -u +%FT%TZ)"; \
+	wait; \
+	cat $(LOG_DIR)/checks.log; \
+	[ "$$(cat $(LOG_DIR)/checks.status 2>/dev/null)" = 0 ] || status=1; \
 	exit $$status
 
 clean:

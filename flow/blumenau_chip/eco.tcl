@@ -174,6 +174,9 @@ if {$eco_mode eq "shift"} {
     # A net rerouted here can come out longer than its incremental estimate.
     # At a margin of 20% one repair buffer (sg13g2_buf_1) ended at 328 fF
     # against its 300 fF limit once extracted (run 09), so the margin is 40%.
+    # The smallest buffer is kept out of this round: its 300 fF limit left no
+    # room for a rerouted net (418.7 fF on run 10's final database).
+    set_dont_use sg13g2_buf_1
     repair_design -slew_margin 20 -cap_margin 40
     repair_timing -setup -setup_margin $setup_margin
     repair_timing -hold -hold_margin $hold_margin
