@@ -234,6 +234,10 @@ class Plant:
 
 def adc_words(plant, dc_link_word, generator):
     currents = plant.phase_currents() + generator.normal(0.0, ADC_NOISE, model.PHASES)
+    return current_words(currents, dc_link_word)
+
+
+def current_words(currents, dc_link_word):
     words = []
     for phase in model.SLOT_PHASE:
         value = int(round(currents[phase])) + OFFSETS[phase]
@@ -251,6 +255,140 @@ def reference_at(case, angle):
 def tracking_error(result, case):
     wanted = reference_at(case, result.theta0)
     return math.hypot(result.front.x0[0] - wanted[0], result.front.x0[1] - wanted[1])
+
+
+# =============================================================================
+# Step-2 base at a step of the scaled error
+# =============================================================================
+
+# A lane writes the step-2 base b of its first group over base1 in the bank
+# that the sweep reads, so a bit that the write misses keeps base1's bit.
+BASE_CHANGES = ("cleared", "set", "from base1")
+BASE_BITS = (0, 1)
+BASE_SWEEP = 80
+
+
+def base_faults():
+    return {
+        (c1, component, bit, change)
+        for c1 in range(model.LANES)
+        for component in range(model.COMPONENTS)
+        for bit in BASE_BITS
+        for change in BASE_CHANGES
+    }
+
+
+def changed_base(row, base1, component, bit, change):
+    mask = 1 << bit
+    value = int(row[component])
+    if change == "cleared":
+        value &= ~mask
+    elif change == "set":
+        value |= mask
+    else:
+        value = (value & ~mask) | (int(base1[component]) & mask)
+    row = row.copy()
+    row[component] = model.signed16(value)
+    return row
+
+
+def group_costs(front, increments, coefficients, c1, component, bit, change):
+    terms = np.array(coefficients.model_terms, dtype=np.int64)
+    base1 = np.array(front.base1, dtype=np.int64)
+    x2 = model.sat16(base1 + increments[c1])
+    b = model.sat16(((terms * x2) >> 14) + np.array(front.e2, dtype=np.int64))
+    x3 = model.sat16(changed_base(b, base1, component, bit, change)[None, :] + increments)
+    weight = coefficients.weight
+    return model.array_cost(x2, front.ref2, weight) + model.array_cost(x3, front.ref3, weight)
+
+
+def faults_seen(front, costs, increments, coefficients, firsts):
+    # base faults in the groups of firsts that move the winner or its cost
+    winner = model.select_winner(costs)
+    seen = set()
+    for c1 in firsts:
+        for component in range(model.COMPONENTS):
+            for bit in BASE_BITS:
+                for change in BASE_CHANGES:
+                    changed = costs.reshape(model.CANDIDATES, model.CANDIDATES).copy()
+                    changed[c1] = group_costs(front, increments, coefficients, c1, component, bit, change)
+                    changed = changed.reshape(model.SEQUENCES)
+                    other = model.select_winner(changed)
+                    if other != winner or changed[other] != costs[winner]:
+                        seen.add((c1, component, bit, change))
+    return seen
+
+
+# ADC words that put the winning x3 within a count or two of a step of the
+# scaled error, one sample at a time
+class BoundaryStimulus:
+    def __init__(self):
+        self.covered = set()
+
+    def targets(self):
+        open_targets = sorted(set((fault[0], fault[1]) for fault in base_faults() - self.covered))
+        return open_targets or [(0, 0)]
+
+    def words(self, controller, theta, dc_link_word):
+        coefficients = controller.coefficients
+        tables = controller.tables
+        terms = np.array(coefficients.model_terms, dtype=float) / 16384.0
+
+        def front_of(words):
+            return model.front_end(
+                words, theta, controller.previous_theta, controller.increment, coefficients, tables.sincos,
+            )
+
+        def evaluate(state):
+            words = current_words(3.0 * DECOMPOSITION.T @ state, dc_link_word)
+            front = front_of(words)
+            return words, front, model.evaluate_sequences(front, increments, coefficients)
+
+        # the rotations and the band do not depend on the currents
+        probe = front_of(current_words(np.zeros(model.PHASES), dc_link_word))
+        increments = tables.increments(probe.band)
+
+        fallback = None
+        for c1, component in self.targets():
+            # x2 on ref2 for this first candidate, back through base1 and x1
+            x2 = np.array([probe.ref2[0], probe.ref2[1], 0.0, 0.0])
+            words, front, costs = evaluate(self.state_for(x2 - increments[c1], probe, controller, terms))
+
+            # x-y of x2 that takes x3 to zero on the second step, for the
+            # winner and for the large vectors, whose increments are 2 mod 4
+            starts = []
+            for c2 in [model.select_winner(costs) % model.CANDIDATES] + list(range(1, 13)):
+                x2[2:] = -increments[c2][2:] / terms[2:]
+                x0 = self.state_for(x2 - increments[c1], probe, controller, terms)
+                words, front, costs = evaluate(x0)
+                if model.select_winner(costs) == c1 * model.CANDIDATES + c2:
+                    starts.append(x0)
+
+            best = None
+            best_gain = set()
+            for x0 in starts[:3]:
+                for offset in range(-BASE_SWEEP, BASE_SWEEP):
+                    state = x0.copy()
+                    state[component] += offset
+                    words, front, costs = evaluate(state)
+                    if model.select_winner(costs) // model.CANDIDATES != c1:
+                        continue
+                    fallback = fallback or words
+                    gain = faults_seen(front, costs, increments, coefficients, [c1]) - self.covered
+                    if len(gain) > len(best_gain):
+                        best = words
+                        best_gain = gain
+            if best is not None:
+                self.covered |= best_gain
+                return best
+
+        assert fallback is not None, "no first candidate of a lane wins"
+        return fallback
+
+    @staticmethod
+    def state_for(base1, probe, controller, terms):
+        x1 = (base1 - np.array(probe.e1)) / terms
+        return (x1 - np.array(probe.e0) - np.array(controller.increment)) / terms
 
 
 # =============================================================================
@@ -282,6 +420,7 @@ class Case:
     ties: bool = False
     forces: dict = field(default_factory=dict)
     seed: int = 1
+    stimulus: object = None
 
     def dc_link_word(self, index):
         if callable(self.dc_link):
@@ -352,7 +491,10 @@ def run_case(case):
     results = []
     for index in range(case.samples):
         dc_link_word = case.dc_link_word(index)
-        words = adc_words(plant, dc_link_word, generator)
+        if case.stimulus:
+            words = case.stimulus.words(controller, theta, dc_link_word)
+        else:
+            words = adc_words(plant, dc_link_word, generator)
         force = case.forces.get(index, 0)
         transitions = case.transitions
         result = controller.sample(words, theta, force)
@@ -534,6 +676,23 @@ def check_negative(run):
     ]
 
 
+def check_boundary(run):
+    coefficients = model.coefficient_bank(run.tables.bank)
+    firsts = range(model.LANES)
+    seen = set()
+    for result in run.results:
+        increments = run.tables.increments(result.front.band)
+        seen |= faults_seen(result.front, result.costs, increments, coefficients, firsts)
+    missing = base_faults() - seen
+    assert not missing, "base faults that no decision shows: %s" % sorted(missing)
+    winners = sorted(set(result.c1 for result in run.results))
+    assert winners == list(firsts), "winners outside the first group of each lane"
+    return [
+        "checked: bits 0 and 1 of every component of b in the first group of every lane, cleared, set or "
+        "taken from base1, each change the winner or its cost in some sample",
+    ]
+
+
 # =============================================================================
 # Case list
 # =============================================================================
@@ -586,6 +745,10 @@ def case_list():
             "negative", "negative model terms in both planes, reference turning fast",
             16, (0, 1500), (0, -100), 8, angle_step=700, a_ab=-6000, a_xy=-9000, seed=18,
         ), check_negative),
+        (Case(
+            "boundary", "winning step-2 states on a step of the scaled error, first group of every lane",
+            47, (0, 8000), (0, -1500), 2, stimulus=BoundaryStimulus(),
+        ), check_boundary),
     ]
 
 

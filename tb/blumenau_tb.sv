@@ -1800,6 +1800,10 @@ module blumenau_tb;
         // negative model terms, on the tables that the bands case left
         if (case_loaded && test == "bands")
           run_case("negative", tripped_at);
+
+        // winners whose cost moves with the lowest bits of the step-2 base
+        if (case_loaded && test == "ties")
+          run_case("boundary", tripped_at);
       end
       "access":  test_access();
       "resets":  test_resets();
