@@ -170,6 +170,32 @@ if {$eco_mode eq "flow"} {
 
 if {$eco_mode eq "shift"} {
     repair_timing -hold -hold_margin $hold_margin
+
+    # Scan data inputs that the repair leaves short get a delay cell each.
+    # The resizer stopped at -0.18 ns on such pins in run 11 with no move
+    # tried, and a delay in front of SCD lengthens only shift paths.
+    set delayed 0
+    for {set round 0} {$round < 4} {incr round} {
+        set pins {}
+        foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 10000 \
+                          -endpoint_path_count 1 -slack_max [expr {$hold_margin / 2.0}]] {
+            set pin [get_property $path endpoint]
+            if {[get_property $pin lib_pin_name] eq "SCD"} {
+                lappend pins $pin
+            }
+        }
+        if {[llength $pins] == 0} {
+            break
+        }
+        foreach pin $pins {
+            lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+            insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin \
+                -location [list [to_microns $x] [to_microns $y]] \
+                -buffer_name scan_delay -net_name scan_delay
+            incr delayed
+        }
+    }
+    puts "eco: $delayed delay cells at scan data inputs"
 } else {
     # A net rerouted here can come out longer than its incremental estimate.
     # At a margin of 20% one repair buffer (sg13g2_buf_1) ended at 328 fF

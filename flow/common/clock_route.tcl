@@ -61,15 +61,22 @@ proc clock_tree_nets {} {
     return [lsort -unique $nets]
 }
 
-# A net is a branch when every load is a tree cell's clock input
+# A net is a branch when every load is a tree cell's clock input. Antenna
+# diodes do not count: one that global routing put on a branch took the wide
+# rule off the net, whose 750 um then routed at minimum width, and shift hold
+# missed by up to 0.23 ns at the fast corner behind it (run 11).
 proc is_branch_net {net} {
+    global antenna_cell
     set loads 0
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} {
             continue
         }
-        incr loads
         set master [[[$iterm getInst] getMaster] getName]
+        if {$master eq $antenna_cell} {
+            continue
+        }
+        incr loads
         if {![regexp {^sg13g2_(buf_\d+|inv_\d+|mux2_\d+|slgcp_\d+)$} $master]} {
             return 0
         }
