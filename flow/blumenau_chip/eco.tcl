@@ -168,6 +168,17 @@ if {$eco_mode eq "flow"} {
 # Timing repair
 # ------------------------------------------------------------------------------
 
+# A net rerouted here can come out longer than its incremental estimate.
+# At a margin of 20% one repair buffer (sg13g2_buf_1) ended at 328 fF
+# against its 300 fF limit once extracted (run 09), so the margin is 40%.
+# The smallest buffer is kept out of both rounds: its 300 fF limit left no
+# room for a rerouted net (418.7 fF on run 10's final database). The shift
+# round repairs too, on the functional round's routed wires: there, eight
+# table data inputs routed 1.7 to 2.9 mm around their macro for under
+# 0.3 mm of distance and came out at up to 1.554 ns of slew (run 11).
+set_dont_use sg13g2_buf_1
+repair_design -slew_margin 20 -cap_margin 40
+
 if {$eco_mode eq "shift"} {
     repair_timing -hold -hold_margin $hold_margin
 
@@ -197,13 +208,6 @@ if {$eco_mode eq "shift"} {
     }
     puts "eco: $delayed delay cells at scan data inputs"
 } else {
-    # A net rerouted here can come out longer than its incremental estimate.
-    # At a margin of 20% one repair buffer (sg13g2_buf_1) ended at 328 fF
-    # against its 300 fF limit once extracted (run 09), so the margin is 40%.
-    # The smallest buffer is kept out of this round: its 300 fF limit left no
-    # room for a rerouted net (418.7 fF on run 10's final database).
-    set_dont_use sg13g2_buf_1
-    repair_design -slew_margin 20 -cap_margin 40
     repair_timing -setup -setup_margin $setup_margin
     repair_timing -hold -hold_margin $hold_margin
 }
