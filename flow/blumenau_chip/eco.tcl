@@ -121,6 +121,20 @@ if {$eco_mode eq "flow"} {
 # Diodes at the macro inputs
 # ------------------------------------------------------------------------------
 
+# Location just outside a macro's halo, in front of one of its pins
+proc front_of_pin {iterm} {
+    global macro_halo
+    set box [[$iterm getInst] getBBox]
+    set reach [to_dbu [expr {$macro_halo + 2.0}]]
+    lassign [$iterm getAvgXY] found x y
+    set sides [list \
+        [expr {$y - [$box yMin]}] [list $x [expr {[$box yMin] - $reach}]] \
+        [expr {[$box yMax] - $y}] [list $x [expr {[$box yMax] + $reach}]] \
+        [expr {$x - [$box xMin]}] [list [expr {[$box xMin] - $reach}] $y] \
+        [expr {[$box xMax] - $x}] [list [expr {[$box xMax] + $reach}] $y]]
+    return [lindex [lsort -integer -stride 2 -index 0 $sides] 1]
+}
+
 # The SRAM abstracts end at the pins, and the macros' own wiring from a pin to
 # its gate, about 40 um inside, is not in them, so neither the router nor
 # sign-off's antenna check counts it. The stricter antenna deck found these
@@ -136,8 +150,6 @@ if {$eco_mode eq "flow"} {
         if {[[$inst getMaster] getName] ni $macro_masters} {
             continue
         }
-        set box [$inst getBBox]
-        set reach [to_dbu [expr {$macro_halo + 2.0}]]
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL" ||
@@ -146,13 +158,7 @@ if {$eco_mode eq "flow"} {
                 continue
             }
             dict set protected "[$inst getName] [$net getName]" 1
-            lassign [$iterm getAvgXY] found x y
-            set sides [list \
-                [expr {$y - [$box yMin]}] [list $x [expr {[$box yMin] - $reach}]] \
-                [expr {[$box yMax] - $y}] [list $x [expr {[$box yMax] + $reach}]] \
-                [expr {$x - [$box xMin]}] [list [expr {[$box xMin] - $reach}] $y] \
-                [expr {[$box xMax] - $x}] [list [expr {[$box xMax] + $reach}] $y]]
-            set nearest [lindex [lsort -integer -stride 2 -index 0 $sides] 1]
+            set nearest [front_of_pin $iterm]
             set diode [odb::dbInst_create $block $diode_master macro_diode_$diodes]
             $diode setLocation {*}$nearest
             $diode setPlacementStatus PLACED
@@ -178,6 +184,39 @@ if {$eco_mode eq "flow"} {
 # 0.3 mm of distance and came out at up to 1.554 ns of slew (run 11).
 set_dont_use sg13g2_buf_1
 repair_design -slew_margin 20 -cap_margin 40
+
+# The resizer left those eight inputs as they were, so each macro input
+# whose routed slew passes 0.40 ns gets a buffer in front of its pin. The long
+# wire then ends at a cell input, and the pin sees a short net. The target is
+# two thirds of the macros' 0.595 ns limit at the slow corner, since their
+# limit at the fast corner is 0.38 ns and a slew that the driver sets falls
+# less there (0.484 ns slow, 0.380 ns fast at a sine/cosine table input).
+set macro_slew_target 0.40
+set buffered 0
+foreach master $macro_masters {
+    foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $master" *]] {
+        if {[get_property $pin direction] ne "input" ||
+            [get_property $pin lib_pin_name] in {A_CLK A_BIST_CLK}} {
+            continue
+        }
+        set slew [get_property $pin slew_max]
+        if {![string is double -strict $slew] || $slew <= $macro_slew_target} {
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        lassign [front_of_pin $iterm] x y
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin \
+            -location [list [to_microns $x] [to_microns $y]] \
+            -buffer_name macro_input -net_name macro_input
+        puts [format "eco: buffer in front of %s at %.3f ns" [get_full_name $pin] $slew]
+        incr buffered
+    }
+}
+puts "eco: $buffered macro inputs buffered"
 
 if {$eco_mode eq "shift"} {
     repair_timing -hold -hold_margin $hold_margin
