@@ -118,6 +118,45 @@ if {$eco_mode eq "flow"} {
 }
 
 # ------------------------------------------------------------------------------
+# Register clock pin slew
+# ------------------------------------------------------------------------------
+
+# The tree builder can leave a few registers on a tree net far from its
+# driver: five SPI registers sat 1.1 mm from their buffer and read 151 ps of
+# slew at the typical corner against 150 ps (run 12). The shift round reads
+# the routed slew of every register clock pin, and the pins of one net whose
+# slew passes 0.17 ns at the slow corner (about 134 ps typical, since the slow
+# corner read 0.192 ns there) get a leaf buffer of their own at their middle.
+if {$eco_mode eq "shift"} {
+    set clock_slew_target 0.17
+    set slow_sinks [dict create]
+    foreach pin [get_pins -hierarchical */CLK] {
+        if {![regexp {^sg13g2_(sdf|df|dl)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+            continue
+        }
+        set slew [get_property $pin slew_max]
+        if {[string is double -strict $slew] && $slew > $clock_slew_target} {
+            dict lappend slow_sinks [get_full_name [get_nets -of_objects $pin]] $pin
+        }
+    }
+    dict for {net pins} $slow_sinks {
+        set xs {}
+        set ys {}
+        foreach pin $pins {
+            lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+            lappend xs $x
+            lappend ys $y
+        }
+        set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+        set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins \
+            -location [list [to_microns $x] [to_microns $y]] \
+            -buffer_name clock_slew -net_name clock_slew
+        puts "eco: leaf buffer for [llength $pins] clock pins of $net"
+    }
+}
+
+# ------------------------------------------------------------------------------
 # Diodes at the macro inputs
 # ------------------------------------------------------------------------------
 
