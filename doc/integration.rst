@@ -170,20 +170,20 @@ They read the late and early arrivals with the 5% derates at every flip-flop and
 database with parasitics extracted by the flow's rules. Insertion counts from the ``clk`` port and includes the
 input pad cell. The constraints' board driver model (a ``sg13g2_buf_4`` on the port) adds 0.297 ns at the slow
 corner and 0.121 ns at the fast one ahead of the port, which the board's own clock driver replaces. The figures of
-run 10, on its shift round's database, are given in the following table.
+run 12's final database are given in the following table.
 
 ========================== ================== ================== ========== ==================================
 figure                     func, mbist, jtag  shift, capture     limit      source
 ========================== ================== ================== ========== ==================================
-latest arrival, slow       2.689 ns           2.689 ns           3.5 ns     ``clock_insertion``, run 10
-latest arrival, fast       1.451 ns           1.451 ns           3.5 ns     ``clock_insertion``, run 10
-earliest arrival, slow     2.150 ns           1.918 ns                      ``clock_insertion``, run 10
-earliest arrival, fast     1.035 ns           0.935 ns                      ``clock_insertion``, run 10
-skew within clk, slow      0.256 ns           not measured       0.6 ns     ``clock_skew``, run 10
-skew within clk, fast      0.274 ns           not measured       0.6 ns     ``clock_skew``, run 10
+latest arrival, slow       2.579 ns           2.579 ns           3.5 ns     ``clock_insertion``, run 12
+latest arrival, fast       1.385 ns           1.385 ns           3.5 ns     ``clock_insertion``, run 12
+earliest arrival, slow     2.008 ns           1.882 ns                      ``clock_insertion``, run 12
+earliest arrival, fast     0.981 ns           0.920 ns                      ``clock_insertion``, run 12
+skew within clk, slow      0.306 ns           not measured       0.6 ns     ``clock_skew``, run 12
+skew within clk, fast      0.271 ns           not measured       0.6 ns     ``clock_skew``, run 12
 ========================== ================== ================== ========== ==================================
 
-The latest sink is a register of lane 3 at the slow corner. The falling-edge ``jtag_tdo`` registers, which take the
+The latest sink is a register of lane 1 at both corners. The falling-edge ``jtag_tdo`` registers, which take the
 falling edge of ``clk`` in shift and capture, hang on the root of the TAP tree and no longer set the insertion
 (Specification, section 5).
 
@@ -394,7 +394,7 @@ through the TAP as follows.
 4. Shift a 0 into bit 0 before the next run.
 
 In the netlist simulation of the project check ``mbist_netlist``, the result was read 178 us after the start with
-every macro passing (``make checks``, run 08).
+every macro passing (``make checks``, run 12).
 
 7.2 Result fields
 -----------------
@@ -460,28 +460,21 @@ timing models leave out the board driver model on the clock ports, so their arcs
 9 Open and estimated figures
 ============================
 
-The chip is not signed off. The clock figures of section 2.3 are those of run 10's shift round, and the rest of
-this document gives run 09, the full sign-off of the layout before run 10 (runs, runs 09 and 10). The open and
-estimated figures that concern integration are given in the following table.
+The chip is not signed off. Run 12, the last ``make signoff`` from a clean checkout, met every timing, electrical,
+layout and project check but one (runs, run 12). The clock figures of section 2.3 and the MBIST run of section 7.1
+are run 12's, and the others name the run that gave them. The open figures are given in the following table.
 
 =================================== ================================= ============ ===================================
 figure                              value                             limit        source
 =================================== ================================= ============ ===================================
-setup, func, mbist and jtag, slow   -1.051 ns, 18 ``A_BIST_DIN``      0 ns         sign-off, run 10
-                                    inputs of capture buffer 0
-hold, shift and capture, fast       -0.0003 ns, 1 endpoint            0 ns         sign-off, run 10
-SRAM table data input slew, slow    1.781 ns worst, 18 inputs         0.595 ns     sign-off, run 10
-repair buffer capacitance, slow     420.2 fF worst, 4 buffers         300 fF       sign-off, run 10
-antenna                             1 net, ratio 349.5                200          sign-off, run 09
-kit's extra DRC rules               125 fill spacing markers          clean        sign-off, run 09
+register clock-pin slew, typical    151.04 ps on 3 SPI registers      150 ps       sign-off, run 12
 =================================== ================================= ============ ===================================
 
-The setup and slew misses come from the diodes that run 10 put at every SRAM input, and the flow now puts one on
-each net (runs, run 10). Until a layout meets them, the BIST write data of capture buffer 0 is not covered at
-133 MHz at the slow corner.
+The flow now gives those registers a leaf buffer of their own, which met the limit on run 12's database, and a clean
+run has not judged it. The SPI registers run from ``spi_sck`` at 40 ns, so the miss does not touch their timing,
+which met with more than 0.29 ns of hold and 6.6 ns of setup slack at the typical corner.
 
-The current final database and the hand-off views written from it are of run 10's layout once its antenna round and
-finish stage end. Its pads are those of section 1.2.
+The hand-off views are written from run 12's final database. Its pads are those of section 1.2.
 
 The following are not specified: the package and bond diagram, the board's clock driver and trace delays, the I/O
 supply current, and scan test patterns with their fault coverage.

@@ -457,7 +457,8 @@ tree                           3 to 4   about 500 to 1,500 sinks a tree, leaves 
 This gives 9 to 12 stages, against about 14 and up to eight padding buffers with a single register tree below
 the centre. The branch nets between tree cells are routed on Metal4 and Metal5 at twice the minimum width and
 spacing, and the tree is built and balanced on an estimate with those layers' resistance and capacitance (the
-resistance halved for the width), so that the balance holds once routed. Leaf nets route with the signals. The
+resistance halved for the width), so that the balance holds once routed. A branch net keeps the rule when an
+antenna diode is placed on it. Leaf nets route with the signals. The
 SRAM clock pins (``A_CLK`` and ``A_BIST_CLK``) are kept off the tree builder, which would give them an early
 branch of their own, and each macro hangs on a copy of the nearest register-tree leaf buffer.
 
@@ -465,7 +466,8 @@ Delay buffers in front of each branch input bring the middle of its sinks' arriv
 Each leaf buffer of ``clk`` whose sinks arrive more than 0.25 ns ahead of the latest sink then gets ``sg13g2_buf_4``
 delay buffers in front of it, at most eight, first on the estimate and again in the functional repair round on
 the extracted wires of the routed chip. ``spi_sck`` and ``jtag_tck`` reach their muxes through a trunk from a buffer
-below their pad. Hold repair adds delay on data paths only, in the functional constraints and then in shift mode.
+below their pad. Hold repair adds delay on data paths only, in the functional constraints and then in shift mode,
+where a ``sg13g2_dlygate4sd3_1`` goes in front of any scan data input that the resizer leaves short.
 
 The input pad passes a falling edge about 0.6 ns later than a rising one at the slow corner. In shift and capture
 the TAP's two falling-edge registers (``jtag_tdo``) take the falling edge of ``clk`` through the test clock mux,
@@ -674,3 +676,19 @@ delay 15 ns of the 30 ns pad phase. The SPI budgets are 18 ns in and 20 ns out o
 Static IR drop is at most 2% per rail at 1.25 times the power of sustained four-lane evaluation with capture
 running. Static drop is proportional to current, so the limit at the workload's own power is 1.6%. The design is
 one level, so the whole budget belongs to it, and flat timing across a hierarchy does not apply.
+
+9.4 Macro inputs
+----------------
+
+The SRAM abstracts end at the pins and give no gate area, so neither the router nor sign-off's antenna check
+counts the macros' own wiring from a pin to its gate, about 40 um inside. The kit's antenna deck also passes a gate
+whose only diode is joined through a higher metal. Each net into a macro therefore gets one ``sg13g2_antennanp``
+just outside the halo, in front of its first pin on that macro, in the functional repair round. One diode for each
+pin doubled the loads of the BIST data and mask nets, which reach every pin of a macro, and their fanout repair
+missed setup by 1.05 ns (run 10). The project's ``strict_antenna`` check runs the kit's deck with a diode counted only
+where it is joined at the layer being judged, and allows a ratio up to 220 against the limit of 200.
+
+The diodes crowd the macro edges, and a few nets into them were routed again 1.7 to 2.9 mm around the macro (run
+11). Both repair rounds therefore read the slew at every macro input on the extracted wires, and put a
+``sg13g2_buf_4`` in front of each pin whose slew passes 0.40 ns, two thirds of the 0.595 ns limit at the slow
+corner, since the limit at the fast corner is 0.38 ns and a slew that the driver sets falls less there.
