@@ -76,6 +76,12 @@ abc -script $abc_script -D $clock_period_ps \
 
 setundef -zero
 splitnets
+# splitnets deletes the split wires in the order of their addresses in memory,
+# which changes with the heap layout (and so with the folder the run is in),
+# and the module's wire order follows it; rename -enumerate below numbers the
+# private objects in that order. Sorting the objects by name makes the order,
+# and so the netlist, the same in every run.
+sort
 opt_clean -purge
 
 # ------------------------------------------------------------------------------
