@@ -1,19 +1,19 @@
 name,figure,value
 blumenau_chip,bench_eval_cycles,1024
 blumenau_chip,bench_latency_cycles,1100
-blumenau_chip,cell_area_um2,1.05481e+06
+blumenau_chip,cell_area_um2,1.05682e+06
 blumenau_chip,core_area_um2,2.94486e+06
 blumenau_chip,die_area_um2,6.03685e+06
 blumenau_chip,die_side_difference_um,0
-blumenau_chip,excepted_endpoints,35209
+blumenau_chip,excepted_endpoints,35193
 blumenau_chip,exceptions,28
-blumenau_chip,hold_slack_ns,0.039783
+blumenau_chip,hold_slack_ns,0.063992
 blumenau_chip,latency_beyond_evaluation,76
 blumenau_chip,max_delays_ns,33
 blumenau_chip,multicycles,10
 blumenau_chip,period_ns,7.5
-blumenau_chip,power_mw,52.517
-blumenau_chip,setup_slack_ns,0.258587
+blumenau_chip,power_mw,52.497
+blumenau_chip,setup_slack_ns,0.126355
 blumenau_chip,synth_cells,51855
-blumenau_chip,timed_endpoints,112428
-blumenau_chip,wire_length_um,4.68737e+06
+blumenau_chip,timed_endpoints,112420
+blumenau_chip,wire_length_um,4.70116e+06
