@@ -153,6 +153,49 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     incr start $length
 }
 
+# A lockup latch (open while the launching clock pin is low) holds the
+# launched bit for half a cycle, so a later capture clock still takes the old
+# bit. A falling-edge launch into a rising-edge capture already has that half
+# cycle and needs none.
+proc needs_lockup {from_domain to_domain} {
+    if {$from_domain eq $to_domain} {
+        return 0
+    }
+    lassign $from_domain from_root from_inverted
+    lassign $to_domain to_root to_inverted
+    return [expr {!($from_inverted && !$to_inverted)}]
+}
+
+# Nor does a lockup latch take its input from the first stage of a
+# synchronizer, since that stage must feed its second stage alone (a scan data
+# pin of the next flop is no load in function mode, a latch input is). Such a
+# stage changes place with the flop before it, of its own clock.
+proc synchronizer_stage {inst} {
+    global synchronizer_first_stage
+    return [string match $synchronizer_first_stage [plain_name $inst]]
+}
+
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+    set members_of_chain [lindex $chains $chain]
+    for {set k 0} {$k < [llength $members_of_chain] - 1} {incr k} {
+        set here [lindex $members_of_chain $k]
+        set next [lindex $members_of_chain [expr {$k + 1}]]
+        set domain [dict get $domain_of [plain_name $here]]
+        if {![synchronizer_stage $here]
+            || ![needs_lockup $domain [dict get $domain_of [plain_name $next]]]} {
+            continue
+        }
+        set before [lindex $members_of_chain [expr {$k - 1}]]
+        if {$k == 0 || [synchronizer_stage $before]
+            || [dict get $domain_of [plain_name $before]] ne $domain} {
+            error "chain $chain: [plain_name $here] would feed a lockup latch"
+        }
+        set members_of_chain [lreplace $members_of_chain [expr {$k - 1}] $k $here $before]
+        puts "stitch: chain $chain, [plain_name $here] moved one place ahead of a lockup latch"
+    }
+    lset chains $chain $members_of_chain
+}
+
 # ------------------------------------------------------------------------------
 # Stitching
 # ------------------------------------------------------------------------------
@@ -178,19 +221,6 @@ proc tie_cell_beside {inst cell name} {
     set net [odb::dbNet_create $block "${name}_net"]
     [$tie findITerm $pin] connect $net
     return $net
-}
-
-# A lockup latch (open while the launching clock pin is low) holds the
-# launched bit for half a cycle, so a later capture clock still takes the old
-# bit. A falling-edge launch into a rising-edge capture already has that half
-# cycle and needs none.
-proc needs_lockup {from_domain to_domain} {
-    if {$from_domain eq $to_domain} {
-        return 0
-    }
-    lassign $from_domain from_root from_inverted
-    lassign $to_domain to_root to_inverted
-    return [expr {!($from_inverted && !$to_inverted)}]
 }
 
 set scan_in_port    {adc_data[%d]}
