@@ -75,7 +75,7 @@ define run_logged
 	if [ $$status -ne 0 ]; then tail -20 $(LOG_DIR)/$(1).log; exit $$status; fi
 endef
 
-.PHONY: all synth floorplan place cts route eco finish gds views check-floorplan picture \
+.PHONY: all synth floorplan place cts route eco finish gds views check-floorplan lane-spread picture \
         early ci signoff clean FORCE
 
 all: cts
@@ -244,6 +244,9 @@ PICTURE_STAGE ?= 3_place
 
 check-floorplan: $(CHECK_ODB)
 	CHECK_ODB=$(CHECK_ODB) $(OPENROAD) scripts/check_floorplan.tcl
+
+lane-spread: $(CHECK_ODB)
+	CHECK_ODB=$(CHECK_ODB) $(OPENROAD) scripts/lane_spread.tcl
 
 picture: $(BUILD_DIR)/$(PICTURE_STAGE).odb
 	PICTURE_STAGE=$(PICTURE_STAGE) $(OPENROAD) scripts/layout_picture.tcl
