@@ -646,21 +646,22 @@ sets the core.
 The lane bands are fenced only during global placement. Repair buffers join no fence, and the legalizer fails on
 them inside one, so the fences are removed before legal placement. The timing-driven placer then keeps each lane
 compact but lets it drift towards the logic that it exchanges data with, as the following table gives for the
-placed database of run 10 (y of the cells between the 10th and 90th percentile).
+placed database of run 14 (``make lane-spread``: y of the cell centres between the 10th and 90th percentile, and
+the share of the cells inside the band). Run 10's placement gave the same picture within 2 points of share.
 
 ====== ================== ================== ==============
 lane   band (y, um)       cells (y, um)      cells in band
 ====== ================== ================== ==============
-0      1,702 to 1,958     1,743 to 1,981     54%
-1      1,318 to 1,573     1,523 to 1,962     15%
-2      934 to 1,189       1,194 to 1,531     8%
-3      549 to 805         616 to 1,153       32%
+0      1,702 to 1,958     1,748 to 1,983     54%
+1      1,318 to 1,573     1,525 to 1,964     15%
+2      934 to 1,189       1,230 to 1,533     8%
+3      549 to 805         607 to 1,147       34%
 ====== ================== ================== ==============
 
 Lanes 1 and 2 lie about one band north of their own, above their tables, whose pins face south. The clock tree
 does not suffer, since each lane's gated tree is built over its own cells wherever they stand (3 to 4 levels in run
-10, as the quadrant trees). Timing does not suffer either: setup after global routing with repair was +0.089 ns in
-run 10.
+10, as the quadrant trees). Timing does not suffer either: setup after routing and the repair rounds was +0.126 ns
+at the slow corner in run 14 and +0.124 ns in run 15, and the skew within ``clk`` 0.240 ns and 0.316 ns.
 
 9.2 Pad budgets
 ---------------
