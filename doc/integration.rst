@@ -475,9 +475,7 @@ clock-pin slew, typical             184.54 ps on ``scan_lockup_1``    150 ps    
 The latch closes the path from one scan domain to the next in shift; its timing met, with hold at +0.051 ns or more
 over all modes at the fast corner. Run 14's routing met the limit on every clock pin.
 
-The hand-off views are written from run 15's final database, except the scan chain definitions, which that run's
-``make views`` did not write (see the README); those of run 12 gave the same chain lengths. Its pads are those of
-section 1.2.
+The hand-off views are written from run 15's final database. Its pads are those of section 1.2.
 
 The following are not specified: the package and bond diagram, the board's clock driver and trace delays, the I/O
 supply current, and scan test patterns with their fault coverage.

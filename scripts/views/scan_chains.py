@@ -81,7 +81,9 @@ def scan_out_pad(netlist, chain):
     instance = chain_lengths.end_buffer(chain)
     net = netlist.net_of(instance, "X")
     for step in range(64):
-        loads = [(name, pin) for name, pin in netlist.pins_on(net) if pin not in DRIVER_PINS]
+        # Antenna diodes on the net are no loads of the chain
+        loads = [(name, pin) for name, pin in netlist.pins_on(net)
+                 if pin not in DRIVER_PINS and not netlist.instances[name][0].startswith("sg13g2_antenna")]
         if len(loads) != 1:
             raise common.CheckError(f"scan output of chain {chain} fans out to {len(loads)} loads at {net}")
         name, pin = loads[0]
