@@ -57,8 +57,13 @@ corner, the worst over all five modes), electrical 46 of 46, DRC with the extra 
     (the same in shift, capture, mbist and jtag)
     fail excepted_endpoints: 35189, recorded as 35193 (within 0.02)
 
-- The lockup latch's ``GATE_N`` pin is a clock pin that the shift round's leaf buffer does not serve, since that
-  round selects register ``CLK`` pins only. Its slew was within the limit in run 14, whose routing differs.
+- The lockup latch's ``GATE_N`` pin is a clock pin on the ``spi_sck`` leaf net ``clknet_5_9__leaf_u_core.sck``,
+  whose four slow SPI register pins the shift round moved to a leaf buffer of their own; the round selected register
+  ``CLK`` pins only, and left the latch. Its slew was within the limit in run 14, whose routing differs. The round
+  now takes latch ``GATE_N`` pins too. Run again, with the antenna and finish stages, on run 15's functional-round
+  database, it moved five pins, the latch among them, to the leaf buffer (``clock_slew33477``), and ``signoff run
+  --only clocks,slack,electrical,antenna,routing`` passed all five there, clocks 43 of 43 (the only failing item
+  being the pending row that no longer had a miss under it).
 - The record was written from run 13, the flow of commit a0c949b. Commit 9d6260a changed the scan order, the
   excepted endpoints moved by four, and no run has recorded that commit. Every other figure lies within the band:
   setup +0.124 ns against +0.126 ns, hold +0.051 ns against +0.064 ns, 52.504 mW against 52.497 mW.

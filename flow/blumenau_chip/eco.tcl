@@ -130,7 +130,9 @@ if {$eco_mode eq "flow"} {
 if {$eco_mode eq "shift"} {
     set clock_slew_target 0.17
     set slow_sinks [dict create]
-    foreach pin [get_pins -hierarchical */CLK] {
+    # Latch clock pins (GATE_N) count too: a scan lockup latch read 184.54 ps
+    # typical on its GATE_N pin in run 15.
+    foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */GATE_N]] {
         if {![regexp {^sg13g2_(sdf|df|dl)} [get_property [get_cells -of_objects $pin] ref_name]]} {
             continue
         }
