@@ -170,17 +170,17 @@ They read the late and early arrivals with the 5% derates at every flip-flop and
 database with parasitics extracted by the flow's rules. Insertion counts from the ``clk`` port and includes the
 input pad cell. The constraints' board driver model (a ``sg13g2_buf_4`` on the port) adds 0.297 ns at the slow
 corner and 0.121 ns at the fast one ahead of the port, which the board's own clock driver replaces. The figures of
-run 15's final database are given in the following table.
+run 17's final database are given in the following table.
 
 ========================== ================== ================== ========== ==================================
 figure                     func, mbist, jtag  shift, capture     limit      source
 ========================== ================== ================== ========== ==================================
-latest arrival, slow       2.366 ns           2.366 ns           3.5 ns     ``clock_insertion``, run 15
-latest arrival, fast       1.264 ns           1.264 ns           3.5 ns     ``clock_insertion``, run 15
-earliest arrival, slow     1.803 ns           1.664 ns                      ``clock_insertion``, run 15
-earliest arrival, fast     0.834 ns           0.761 ns                      ``clock_insertion``, run 15
-skew within clk, slow      0.316 ns           not measured       0.6 ns     ``clock_skew``, run 15
-skew within clk, fast      0.312 ns           not measured       0.6 ns     ``clock_skew``, run 15
+latest arrival, slow       2.366 ns           2.366 ns           3.5 ns     ``clock_insertion``, run 17
+latest arrival, fast       1.264 ns           1.264 ns           3.5 ns     ``clock_insertion``, run 17
+earliest arrival, slow     1.802 ns           1.661 ns                      ``clock_insertion``, run 17
+earliest arrival, fast     0.833 ns           0.761 ns                      ``clock_insertion``, run 17
+skew within clk, slow      0.317 ns           not measured       0.6 ns     ``clock_skew``, run 17
+skew within clk, fast      0.313 ns           not measured       0.6 ns     ``clock_skew``, run 17
 ========================== ================== ================== ========== ==================================
 
 The latest sink is a register of lane 3's candidate table (``read_data_q[23]``) at both corners and in every mode.
@@ -394,7 +394,7 @@ through the TAP as follows.
 4. Shift a 0 into bit 0 before the next run.
 
 In the netlist simulation of the project check ``mbist_netlist``, the result was read 178 us after the start with
-every macro passing (``make checks``, run 15).
+every macro passing (``make checks``, run 17).
 
 7.2 Result fields
 -----------------
@@ -460,22 +460,11 @@ timing models leave out the board driver model on the clock ports, so their arcs
 9 Open and estimated figures
 ============================
 
-The chip is not signed off. Run 15, the last ``make signoff`` from a clean checkout, met every timing, electrical,
-layout and project check but the clock-pin slew of one latch and one record figure (runs, run 15). The clock figures
-of section 2.3 and the MBIST run of section 7.1 are run 15's, and the others name the run that gave them. The open
-figures are given in the following table.
+The chip is signed off: run 17, ``make signoff`` from a clean checkout of commit 9fa8c7a, gave SIGNOFF PASS with
+every project check passing (runs, run 17). The clock figures of section 2.3 and the MBIST run of section 7.1 are
+run 17's, and the others name the run that gave them. No sign-off figure is open.
 
-=================================== ================================= ============ ===================================
-figure                              value                             limit        source
-=================================== ================================= ============ ===================================
-clock-pin slew, typical             184.54 ps on ``scan_lockup_1``    150 ps       sign-off, run 15
-                                    ``GATE_N``
-=================================== ================================= ============ ===================================
-
-The latch closes the path from one scan domain to the next in shift; its timing met, with hold at +0.051 ns or more
-over all modes at the fast corner. Run 14's routing met the limit on every clock pin.
-
-The hand-off views are written from run 15's final database. Its pads are those of section 1.2.
+The hand-off views are written from run 17's final database. Its pads are those of section 1.2.
 
 The following are not specified: the package and bond diagram, the board's clock driver and trace delays, the I/O
 supply current, and scan test patterns with their fault coverage.

@@ -661,7 +661,8 @@ lane   band (y, um)       cells (y, um)      cells in band
 Lanes 1 and 2 lie about one band north of their own, above their tables, whose pins face south. The clock tree
 does not suffer, since each lane's gated tree is built over its own cells wherever they stand (3 to 4 levels in run
 10, as the quadrant trees). Timing does not suffer either: setup after routing and the repair rounds was +0.126 ns
-at the slow corner in run 14 and +0.124 ns in run 15, and the skew within ``clk`` 0.240 ns and 0.316 ns.
+at the slow corner in run 14, +0.124 ns in run 15 and +0.126 ns in run 17, and the skew within ``clk`` 0.240 ns,
+0.316 ns and 0.317 ns.
 
 9.2 Pad budgets
 ---------------

@@ -10,15 +10,16 @@ Flow Runs
 The runs are given in the following table. Timing is mode ``func`` at the slow corner for setup and the fast corner
 for hold, with ideal clocks before the tree. A dash means that the stage was not reached. Run 05 gives the
 sign-off figures on the extracted layout, and run 06 those of a sign-off run of the timing and layout checks alone.
-The area of runs 05, 07, 08, 09 and 11 to 16 (two stars) holds the macros, with 57% and 60% utilization of the core. Run 07 judged
+The area of runs 05, 07, 08, 09 and 11 to 17 (two stars) holds the macros, with 57% and 60% utilization of the core. Run 07 judged
 run 05's routing again, to the DRC and LVS verdicts. Run 08's hold (one star) is that of func at the fast corner;
 shift and capture miss by 0.212 ns there. Run 08's DRC count (three stars) is that of the main rules and density;
 the extra rules were not run on it. Run 09 judged run 08's layout after the repair rounds with every rule,
 and its DRC count is that of fill spacing in the extra rules; its setup and hold are the worst over all modes. Run 10's DRC count (four stars) is that of the main rules and
 density, without the extra rules. Run 11 is the first ``make signoff`` from a clean checkout, judged with every rule;
-its hold is the worst over all modes at the fast corner, as are those of runs 12 to 16. Run 13 is the flow
+its hold is the worst over all modes at the fast corner, as are those of runs 12 to 17. Run 13 is the flow
 alone, judged by the timing and layout checks of its record (no DRC), and run 16 the shift, antenna and finish stages of
-commit 309a994 on run 15's functional-round database, judged the same way.
+commit 309a994 on run 15's functional-round database, judged the same way. Run 17 is the
+first to give SIGNOFF PASS.
 
 ==== ============================ ============ ========== ========== ========== ========== ========= ============
 run  content                      stage        WNS (ns)   TNS (ns)   hold (ns)  overflow   DRC       cell area
@@ -39,4 +40,5 @@ run  content                      stage        WNS (ns)   TNS (ns)   hold (ns)  
 14   third clean make signoff     sign-off     +0.126     0.000      +0.064     0          0         1.764 mm2 \*\*
 15   fourth clean make signoff    sign-off     +0.124     0.000      +0.051     0          0         1.764 mm2 \*\*
 16   latch leaf buffer, record    ECO route    +0.126     0.000      +0.067     0          \-        1.764 mm2 \*\*
+17   fifth clean make signoff     sign-off     +0.126     0.000      +0.067     0          0         1.764 mm2 \*\*
 ==== ============================ ============ ========== ========== ========== ========== ========= ============
