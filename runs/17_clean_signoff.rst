@@ -75,4 +75,20 @@ strict_antenna                 8 markers on 2 gates, worst ratio 200.3, none ove
 4 Release run
 =============
 
-The release run on this build had not ended when this record was written.
+``signoff run signoff/blumenau_chip.toml --release -j 14`` then judged run 17's build from the working checkout at
+commit a7aa957, whose files differ from commit 9fa8c7a only in the records of run 16, and where the lock is present.
+It took 1,385 s and gave::
+
+    SIGNOFF PASS blumenau_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+``lock`` passed 2 of 2 there, and every other check as in section 3. The release run's DRC left out the kit's extra
+rules, with the note "the kit's extra rules were not run: this is a release of over 10,000 cells"; ``make signoff``
+(section 3) ran them and passed. Both DRC runs leave 949 markers of the kit's ``Pad.fR`` rules (Metal2 to TopMetal2)
+uncounted, which lie inside the kit's pad cells where a bond pad meets its I/O cell.
+
+5 Views
+=======
+
+``make views`` on run 17's final database wrote all 17 views in 104 s at four threads, and the layout picture
+(``runs/6_final.png``) was drawn from it. The fast timing model's ``spi_miso`` rise arcs (1.63 to 2.41 ns) lie below
+the slow model's (4.03 to 5.70 ns), as each corner is written in a session of its own.
