@@ -15,7 +15,7 @@ Runs 11 and 12 synthesized the same inputs to netlists with the same cell counts
 run 12's record check failed on a reference written from run 11's routing (runs, run 12).
 
 2 Where the netlists part
-========================
+=========================
 
 ``synth.tcl`` was run in two clean clones whose paths differ in length, with ``write_rtlil`` after each step. The
 design was the same in both after reading, generic synthesis, register renaming, register mapping and ABC, and

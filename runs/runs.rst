@@ -21,24 +21,24 @@ alone, judged by the timing and layout checks of its record (no DRC), and run 16
 commit 309a994 on run 15's functional-round database, judged the same way. Run 17 is the
 first to give SIGNOFF PASS.
 
-==== ============================ ============ ========== ========== ========== ========== ========= ============
-run  content                      stage        WNS (ns)   TNS (ns)   hold (ns)  overflow   DRC       cell area
-==== ============================ ============ ========== ========== ========== ========== ========= ============
-01   trial synthesis, LANES = 4   synthesis    \-         \-         \-         \-         \-        742,299 um2
-02   first placement, no repair   placement    -7.61      not read   not read   \-         \-        not read
-03   placement with repair        placement    -0.616     -6.927     -0.309     \-         \-        876,232 um2
-04   re-pipelined lanes, duty     placement    +0.639     0.000      -0.310     \-         \-        876,958 um2
-05   scan, tree, route, fill      sign-off     -1.843     -126.1     -0.051     0          0         1.671 mm2 \*\*
-06   repair on the routed wires   ECO route    -2.116     -231.3     -0.102     \-         0         not read
-07   run 05 layout, new fill      sign-off     -1.843     -126.1     -0.051     \-         56        1.671 mm2 \*\*
-08   wire model, leaf balance     sign-off     +0.260     0.000      +0.028 \*  0          0 \*\*\*  1.759 mm2 \*\*
-09   run 08 after repair rounds   sign-off     +0.090     0.000      +0.064     \-         125       1.761 mm2 \*\*
+==== ============================ ============ ========== ========== ========== ========== ========== ==============
+run  content                      stage        WNS (ns)   TNS (ns)   hold (ns)  overflow   DRC        cell area
+==== ============================ ============ ========== ========== ========== ========== ========== ==============
+01   trial synthesis, LANES = 4   synthesis    \-         \-         \-         \-         \-         742,299 um2
+02   first placement, no repair   placement    -7.61      not read   not read   \-         \-         not read
+03   placement with repair        placement    -0.616     -6.927     -0.309     \-         \-         876,232 um2
+04   re-pipelined lanes, duty     placement    +0.639     0.000      -0.310     \-         \-         876,958 um2
+05   scan, tree, route, fill      sign-off     -1.843     -126.1     -0.051     0          0          1.671 mm2 \*\*
+06   repair on the routed wires   ECO route    -2.116     -231.3     -0.102     \-         0          not read
+07   run 05 layout, new fill      sign-off     -1.843     -126.1     -0.051     \-         56         1.671 mm2 \*\*
+08   wire model, leaf balance     sign-off     +0.260     0.000      +0.028 \*  0          0 \*\*\*   1.759 mm2 \*\*
+09   run 08 after repair rounds   sign-off     +0.090     0.000      +0.064     \-         125        1.761 mm2 \*\*
 10   quadrant tree, macro diodes  sign-off     -1.052     -10.02     met        0          0 \*\*\*\* not read
-11   clean make signoff           sign-off     +0.109     0.000      -0.155     0          0         1.789 mm2 \*\*
-12   second clean make signoff    sign-off     +0.259     0.000      +0.040     0          0         1.762 mm2 \*\*
-13   repeatable synthesis flow    ECO route    +0.126     0.000      +0.064     0          \-        1.764 mm2 \*\*
-14   third clean make signoff     sign-off     +0.126     0.000      +0.064     0          0         1.764 mm2 \*\*
-15   fourth clean make signoff    sign-off     +0.124     0.000      +0.051     0          0         1.764 mm2 \*\*
-16   latch leaf buffer, record    ECO route    +0.126     0.000      +0.067     0          \-        1.764 mm2 \*\*
-17   fifth clean make signoff     sign-off     +0.126     0.000      +0.067     0          0         1.764 mm2 \*\*
-==== ============================ ============ ========== ========== ========== ========== ========= ============
+11   clean make signoff           sign-off     +0.109     0.000      -0.155     0          0          1.789 mm2 \*\*
+12   second clean make signoff    sign-off     +0.259     0.000      +0.040     0          0          1.762 mm2 \*\*
+13   repeatable synthesis flow    ECO route    +0.126     0.000      +0.064     0          \-         1.764 mm2 \*\*
+14   third clean make signoff     sign-off     +0.126     0.000      +0.064     0          0          1.764 mm2 \*\*
+15   fourth clean make signoff    sign-off     +0.124     0.000      +0.051     0          0          1.764 mm2 \*\*
+16   latch leaf buffer, record    ECO route    +0.126     0.000      +0.067     0          \-         1.764 mm2 \*\*
+17   fifth clean make signoff     sign-off     +0.126     0.000      +0.067     0          0          1.764 mm2 \*\*
+==== ============================ ============ ========== ========== ========== ========== ========== ==============
