@@ -462,7 +462,8 @@ timing models leave out the board driver model on the clock ports, so their arcs
 
 The chip is signed off: run 17, ``make signoff`` from a clean checkout of commit 9fa8c7a, gave SIGNOFF PASS with
 every project check passing (runs, run 17). The clock figures of section 2.3 and the MBIST run of section 7.1 are
-run 17's, and the others name the run that gave them. No sign-off figure is open.
+run 17's, and the others name the run that gave them. No sign-off figure is open. A second ``make signoff`` of
+the same inputs (run 18) stopped in a repair round on a global router error, which the flow does not handle yet.
 
 The hand-off views are written from run 17's final database. Its pads are those of section 1.2.
 

@@ -19,7 +19,8 @@ density, without the extra rules. Run 11 is the first ``make signoff`` from a cl
 its hold is the worst over all modes at the fast corner, as are those of runs 12 to 17. Run 13 is the flow
 alone, judged by the timing and layout checks of its record (no DRC), and run 16 the shift, antenna and finish stages of
 commit 309a994 on run 15's functional-round database, judged the same way. Run 17 is the
-first to give SIGNOFF PASS.
+first to give SIGNOFF PASS. Run 18, the same inputs, stopped in the functional repair round on a global router
+error after its detailed route (0 markers) had parted from run 17's.
 
 ==== ============================ ============ ========== ========== ========== ========== ========== ==============
 run  content                      stage        WNS (ns)   TNS (ns)   hold (ns)  overflow   DRC        cell area
@@ -41,4 +42,5 @@ run  content                      stage        WNS (ns)   TNS (ns)   hold (ns)  
 15   fourth clean make signoff    sign-off     +0.124     0.000      +0.051     0          0          1.764 mm2 \*\*
 16   latch leaf buffer, record    ECO route    +0.126     0.000      +0.067     0          \-         1.764 mm2 \*\*
 17   fifth clean make signoff     sign-off     +0.126     0.000      +0.067     0          0          1.764 mm2 \*\*
+18   sixth clean make signoff     ECO route    stopped    \-         \-         0          0          \-
 ==== ============================ ============ ========== ========== ========== ========== ========== ==============
