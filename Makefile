@@ -49,7 +49,8 @@ EXTRACT_INPUTS   = $(BUILD_DIR)/5_route.odb $(COMMON_TCL) $(STAGE_DIR)/extract.t
 EXTRACT2_INPUTS  = $(BUILD_DIR)/5_3_eco.odb $(COMMON_TCL) $(STAGE_DIR)/extract.tcl
 ECO_INPUTS       = $(BUILD_DIR)/5_route.spef $(COMMON_TCL) $(SDC_FILES) $(CLOCK_TCL) $(STAGE_DIR)/eco.tcl
 SHIFT_INPUTS     = $(BUILD_DIR)/5_3_eco.spef $(COMMON_TCL) $(SDC_FILES) $(CLOCK_TCL) $(STAGE_DIR)/eco.tcl
-ANTENNA_INPUTS   = $(BUILD_DIR)/5_4_shift.odb $(COMMON_TCL) $(SDC_FILES) $(CLOCK_TCL) $(STAGE_DIR)/antenna.tcl
+ANTENNA_INPUTS   = $(BUILD_DIR)/5_4_shift.odb $(COMMON_TCL) $(SDC_FILES) $(CLOCK_TCL) $(STAGE_DIR)/antenna.tcl \
+                   flow/common/antenna_procs.tcl
 FINISH_INPUTS    = $(BUILD_DIR)/5_5_antenna.odb $(COMMON_TCL) $(SDC_FILES) $(STAGE_DIR)/finish.tcl \
                    scripts/def_to_gds.py scripts/seal_ring.py scripts/fill.py
 

@@ -39,6 +39,7 @@ def main():
     view.set_config("text-visible", "false")
     view.set_config("cell-box-text-transform", "false")
     view.set_config("cell-box-visible", "false")
+    view.set_config("ghost-cells-visible", "false")
     view.load_layout(arguments.def_file, options, True)
     view.load_layer_props(os.path.join(kit_tech, "sg13g2.lyp"))
     view.max_hier()

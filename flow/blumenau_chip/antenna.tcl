@@ -8,6 +8,7 @@ source flow/blumenau_chip/setup.tcl
 source flow/common/procs.tcl
 source flow/common/clock_procs.tcl
 source flow/common/clock_route.tcl
+source flow/common/antenna_procs.tcl
 
 set_thread_count $thread_count
 
@@ -25,29 +26,28 @@ set_global_routing_layer_adjustment Metal5 0.15
 # ratio, and each antenna round is followed by a new detailed route. With a
 # margin of 10% the route after the first round made a new violation on one
 # net (run 08), so diodes go in at 30% below the limit, as in global routing.
-for {set round 0} {$round < 3} {incr round} {
+# Run 22 needed three rounds (21, 2 and 2 nets, then none), all that the loop
+# allowed then, so it allows five; a round that finds no violation ends it.
+for {set round 0} {$round < 5} {incr round} {
     if {[check_antennas -report_file $report_dir/eco_antenna_$round.rpt] == 0} {
         break
     }
     remove_fillers
     repair_antennas $antenna_cell -iterations 1 -ratio_margin 30
 
-    # Clock nets on the wide rule are routed again with the changed nets, as
-    # in the repair rounds, since the router refuses their routed wires
-    global_route -start_incremental
-    foreach net [[ord::get_db_block] getNets] {
-        set wire [$net getWire]
-        if {[$net getNonDefaultRule] ne "NULL" && $wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
-    global_route -end_incremental
     filler_placement $filler_cells
     global_connect
     detailed_route \
         -output_drc $report_dir/eco_drc_$round.rpt \
         -droute_end_iter 64 \
         -verbose 1
+}
+# repair_antennas can leave one net as it was round after round: in run 21 net
+# net28458 kept a ratio of 213.17 against 200 on Metal2 at one gate through
+# its last two rounds, and sign-off's antenna check failed on it. What the
+# rounds leave gets a diode beside each gate over the ratio.
+if {[check_antennas -report_file $report_dir/eco_antenna_left.rpt] > 0} {
+    diode_remaining_antennas $report_dir/eco_antenna_left.rpt
 }
 check_antennas -report_file $report_dir/eco_antenna.rpt
 check_placement

@@ -203,8 +203,17 @@ set register_tree {}
 foreach net $register_nets {
     lappend register_tree {*}[buffered_tree_nets $net]
 }
-foreach macro [lsort -unique [lmap iterm $macro_clock_iterms {$iterm getInst}]] {
-    hang_macro_clock $macro {A_CLK A_BIST_CLK} $register_tree $macro_halo
+# The macros go in order of name. Sorting the instance handles themselves
+# sorted them by memory address, which differs between runs: run 17 hung
+# the nine macros in another order than runs 18 and 19, so the buffers and
+# nets took other names and numbers, detailed route's track assignment came
+# out otherwise from there on, and the repair round met another routing.
+set macros [dict create]
+foreach iterm $macro_clock_iterms {
+    dict set macros [plain_name [$iterm getInst]] [$iterm getInst]
+}
+foreach name [lsort [dict keys $macros]] {
+    hang_macro_clock [dict get $macros $name] {A_CLK A_BIST_CLK} $register_tree $macro_halo
 }
 
 detailed_placement

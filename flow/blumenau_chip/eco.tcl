@@ -97,21 +97,19 @@ global_route -start_incremental
 
 # The leaves padded on the estimate spread again once routed, so the
 # functional round pads every leaf whose sinks arrive more than the window
-# ahead of the latest sink of clk, now on the extracted wires.
+# ahead of the latest sink of clk, now on the extracted wires. On run 17's
+# database the leaf buffers' inputs arrived 0.104 ns earlier routed than
+# estimated at the tree stage, with a spread of 0.105 ns (one standard
+# deviation), while the leaf stages below them matched within 0.009 ns.
+# Padding the leaves on the global route's parasitics instead was tried in run
+# 20 and not kept: they put lane 0's tree up to 0.75 ns later than the tree
+# stage's estimate, and padding every leaf to that would have added 1,953
+# buffers and raised the latest sink to 3.46 ns. The global route stage
+# balances the ten branches instead, and this round padded 887 leaves with
+# 1,396 buffers after it (run 22), against 727 with 2,008 without it (run 20).
 if {$eco_mode eq "flow"} {
     set leaf_window 0.25
-    set clk_roots {}
-    foreach inst [$block getInsts] {
-        set master [[$inst getMaster] getName]
-        if {[string match clock_quadrant* [$inst getName]] && [is_clock_buffer $inst]} {
-            lappend clk_roots [[$inst findITerm X] getNet]
-        } elseif {$master eq "sg13g2_slgcp_1"} {
-            lappend clk_roots [[$inst findITerm GCLK] getNet]
-        }
-    }
-    if {[llength $clk_roots] != 8} {
-        error "[llength $clk_roots] register tree roots found, 8 expected"
-    }
+    set clk_roots [register_tree_roots]
     lassign [pad_early_leaves $clk_roots $leaf_window slow sg13g2_buf_4] leaves padded inserted latest
     puts [format "eco: %d of %d leaves padded with %d buffers, latest sink at %.3f ns" \
         $padded $leaves $inserted $latest]
@@ -333,20 +331,8 @@ foreach net [$block getNets] {
     incr rerouted
 }
 
-# The detailed router refused the routed wires of clock nets on the wide rule
-# that it had not routed in the same session (DRT-0206, pins not visited, in
-# run 10's shift round), so whenever it runs, those nets are routed again too.
-if {$rerouted} {
-    foreach net [$block getNets] {
-        set wire [$net getWire]
-        if {[$net getNonDefaultRule] ne "NULL" && $wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr rerouted
-        }
-    }
-}
 puts "eco: $rerouted nets to route again"
-puts "eco: [apply_clock_route_rules] clock branch nets on the wide rule"
+puts "eco: [apply_clock_route_rules] clock branch nets"
 global_route -end_incremental
 
 # ------------------------------------------------------------------------------

@@ -76,6 +76,7 @@ proc is_leaf_net {net} {
 # Every net that carries a clock below a root net
 proc clock_network_nets {root_net} {
     set nets [list $root_net]
+    set seen [dict create [$root_net getName] 1]
     for {set index 0} {$index < [llength $nets]} {incr index} {
         foreach iterm [[lindex $nets $index] getITerms] {
             if {![$iterm isInputSignal]} {
@@ -87,13 +88,15 @@ proc clock_network_nets {root_net} {
                 continue
             }
             foreach output [$inst getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    lappend nets [$output getNet]
+                set net [$output getNet]
+                if {[$output isOutputSignal] && $net ne "NULL" && ![dict exists $seen [$net getName]]} {
+                    dict set seen [$net getName] 1
+                    lappend nets $net
                 }
             }
         }
     }
-    return [lsort -unique $nets]
+    return $nets
 }
 
 # The gate, mux, inverter or pad above a sink's buffers
@@ -406,6 +409,56 @@ proc pad_early_leaves {root_nets window corner buffer_cell} {
         }
     }
     return [list [llength $leaves] $padded $inserted $latest]
+}
+
+# Root nets of the register tree of clk: the quadrant buffers' outputs and
+# the lane clock gates' outputs
+proc register_tree_roots {} {
+    set roots {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[string match clock_quadrant* [$inst getName]] && [is_clock_buffer $inst]} {
+            lappend roots [[$inst findITerm X] getNet]
+        } elseif {$master eq "sg13g2_slgcp_1"} {
+            lappend roots [[$inst findITerm GCLK] getNet]
+        }
+    }
+    if {[llength $roots] != 8} {
+        error "[llength $roots] register tree roots found, 8 expected"
+    }
+    return $roots
+}
+
+# Clock inputs of the branch cells below the trunk of clk: the quadrant
+# buffers, the lane clock gates and the test clock muxes
+proc clk_branch_pins {} {
+    set clk_nets [dict create]
+    foreach net [clock_network_nets [[[pad_instance clk] findITerm p2c] getNet]] {
+        dict set clk_nets [$net getName] 1
+    }
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[string match clock_quadrant* [$inst getName]] && [is_clock_buffer $inst]} {
+            set names A
+        } elseif {$master eq "sg13g2_slgcp_1"} {
+            set names CLK
+        } elseif {[string match sg13g2_mux2_* $master]} {
+            set names {A0 A1}
+        } else {
+            continue
+        }
+        foreach name $names {
+            set net [[$inst findITerm $name] getNet]
+            if {$net ne "NULL" && [dict exists $clk_nets [$net getName]]} {
+                lappend pins [$inst findITerm $name]
+            }
+        }
+    }
+    if {[llength $pins] != 10} {
+        error "[llength $pins] branch clock pins found below clk, 10 expected"
+    }
+    return $pins
 }
 
 # Moves sinks that the tree builder left on a branch net, up to hundreds of

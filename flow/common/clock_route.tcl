@@ -1,23 +1,28 @@
 # ==============================================================================
 # clock_route.tcl
-# Clock wire layers, rule and estimate
+# Clock wire layers and estimate
 # ==============================================================================
 
-# The clock nets between tree cells route on Metal4 and Metal5 at twice the
-# minimum width and spacing. Leaf nets, which reach register and macro clock
+# The clock nets between tree cells route on Metal4 and Metal5 at the
+# default width and spacing. Leaf nets, which reach register and macro clock
 # pins, route with the signals.
+#
+# Until run 19 the branch nets had a non-default rule at twice the width and
+# spacing. The repair rounds could not keep its wires: the detailed router
+# refused routed wires of wide-rule nets that it had not routed in the same
+# session (DRT-0206, run 10), so each round routed every branch net again, and
+# the incremental global route of those nets stopped on FastRoute's 3D maze
+# (GRT-0183, heap underflow) in runs 18 and 19. Without the rule a round
+# routes only the nets that it changed.
 set clock_layer_bottom Metal4
 set clock_layer_top    Metal5
-set clock_rule_name    clock_wide
 
 # ------------------------------------------------------------------------------
 # Estimate
 # ------------------------------------------------------------------------------
 
-# The tree is built and balanced on the clock wire model, which takes the mean
-# of the two layers' values with the resistance halved for the double width
-# and the capacitance kept, since the wider spacing takes off about what the
-# width adds. Each corner gets the flow's metal scaling.
+# The tree is built on the clock wire model, the mean of the two clock
+# layers' values. Each corner gets the flow's metal scaling.
 proc clock_wire_model {} {
     global kit_flow wire_cap_scale wire_res_scale clock_layer_bottom clock_layer_top
     set channel [open $kit_flow/setRC.tcl]
@@ -33,7 +38,7 @@ proc clock_wire_model {} {
         lappend resistances $resistance
         lappend capacitances $capacitance
     }
-    set resistance  [expr {([tcl::mathop::+ {*}$resistances] / 2.0) / 2.0 * $wire_res_scale}]
+    set resistance  [expr {[tcl::mathop::+ {*}$resistances] / 2.0 * $wire_res_scale}]
     set capacitance [expr {[tcl::mathop::+ {*}$capacitances] / 2.0}]
     dict for {corner cap_scale} $wire_cap_scale {
         set_wire_rc -clock -corner $corner -resistance $resistance \
@@ -42,7 +47,7 @@ proc clock_wire_model {} {
 }
 
 # ------------------------------------------------------------------------------
-# Routing rule
+# Clock net type
 # ------------------------------------------------------------------------------
 
 # Nets below the clock pads, through buffers, inverters, gates and muxes
@@ -55,16 +60,20 @@ proc clock_tree_nets {} {
         }
     }
     set nets {}
+    set seen [dict create]
     foreach root $roots {
-        lappend nets {*}[clock_network_nets $root]
+        foreach net [clock_network_nets $root] {
+            if {![dict exists $seen [$net getName]]} {
+                dict set seen [$net getName] 1
+                lappend nets $net
+            }
+        }
     }
-    return [lsort -unique $nets]
+    return $nets
 }
 
 # A net is a branch when every load is a tree cell's clock input. Antenna
-# diodes do not count: one that global routing put on a branch took the wide
-# rule off the net, whose 750 um then routed at minimum width, and shift hold
-# missed by up to 0.23 ns at the fast corner behind it (run 11).
+# diodes do not count.
 proc is_branch_net {net} {
     global antenna_cell
     set loads 0
@@ -84,38 +93,21 @@ proc is_branch_net {net} {
     return [expr {$loads > 0}]
 }
 
-# Clock nets are typed as clocks, so that the router gives the branch nets
-# the clock layers, and each branch net gets the wide rule. Returns the
-# number of branch nets.
+# Clock nets are typed as clocks, so that the global router gives the branch
+# nets the clock layers; leaf nets take the signal layers. No net keeps a
+# non-default rule. Returns the number of branch nets.
 proc apply_clock_route_rules {} {
-    global route_layer_bottom signal_layer_top clock_layer_bottom clock_layer_top clock_rule_name
-    set block [ord::get_db_block]
-    set tech  [ord::get_db_tech]
+    global route_layer_bottom signal_layer_top clock_layer_bottom clock_layer_top
 
     set_routing_layers -signal $route_layer_bottom-$signal_layer_top \
         -clock $clock_layer_bottom-$clock_layer_top
 
-    set rule [$block findNonDefaultRule $clock_rule_name]
-    if {$rule eq "NULL"} {
-        set widths {}
-        set spacings {}
-        foreach name [list $clock_layer_bottom $clock_layer_top] {
-            set layer [$tech findLayer $name]
-            lappend widths $name [to_microns [expr {2 * [$layer getWidth]}]]
-            lappend spacings $name [to_microns [expr {2 * [$layer getSpacing]}]]
-        }
-        create_ndr -name $clock_rule_name -width $widths -spacing $spacings
-        set rule [$block findNonDefaultRule $clock_rule_name]
-    }
-
     set branches 0
     foreach net [clock_tree_nets] {
         $net setSigType CLOCK
+        $net setNonDefaultRule NULL
         if {[is_branch_net $net]} {
-            $net setNonDefaultRule $rule
             incr branches
-        } else {
-            $net setNonDefaultRule NULL
         }
     }
     return $branches
