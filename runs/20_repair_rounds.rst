@@ -118,6 +118,14 @@ threads.
   3.381 ns at its estimate. The functional round padded 887 of 956 leaves with 1,396 buffers and routed 6,939 nets
   again; the shift round 173; the antenna stage three rounds (21, 2, 2 nets, then none).
 
+Run 22 ran the flow of commit ed0484a but for three edits made after its stages had run, none of which changes
+what they do on its database: comment lines in ``eco.tcl``, the antenna loop's bound of five rounds (run 22 needed
+three and ended with none left), and the diode step, which runs only when the rounds leave a violation. Its record,
+``signoff run signoff/blumenau_chip.toml -j 14 --only slack,electrical,clocks,power,size,routing,exceptions,
+constrained,placement,structure,goals,parasitics,corners,ir,sdc,record --record``, took 429 s and wrote
+``runs/signoff.csv``: setup +0.192 ns, hold +0.084 ns, 53.33 mW, 4.619 m of wire, cell area 1,060,670 um2, 35,203
+excepted endpoints. ``goals`` erred on the bench figures, since the bench was not in the run, as in run 16.
+
 The following table gives the figures of run 17 and runs 20 and 22. Sign-off figures are those of ``signoff run
 --only`` with the timing and layout checks on each final database; insertion, skew and hold share are the project
 checks.

@@ -10,7 +10,7 @@ Flow Runs
 The runs are given in the following table. Timing is mode ``func`` at the slow corner for setup and the fast corner
 for hold, with ideal clocks before the tree. A dash means that the stage was not reached. Run 05 gives the
 sign-off figures on the extracted layout, and run 06 those of a sign-off run of the timing and layout checks alone.
-The area of runs 05, 07, 08, 09 and 11 to 17 (two stars) holds the macros, with 57% and 60% utilization of the core. Run 07 judged
+The area of runs 05, 07, 08, 09, 11 to 17, 20 and 22 (two stars) holds the macros, with 57% and 60% utilization of the core. Run 07 judged
 run 05's routing again, to the DRC and LVS verdicts. Run 08's hold (one star) is that of func at the fast corner;
 shift and capture miss by 0.212 ns there. Run 08's DRC count (three stars) is that of the main rules and density;
 the extra rules were not run on it. Run 09 judged run 08's layout after the repair rounds with every rule,
@@ -20,7 +20,13 @@ its hold is the worst over all modes at the fast corner, as are those of runs 12
 alone, judged by the timing and layout checks of its record (no DRC), and run 16 the shift, antenna and finish stages of
 commit 309a994 on run 15's functional-round database, judged the same way. Run 17 is the
 first to give SIGNOFF PASS. Run 18, the same inputs, stopped in the functional repair round on a global router
-error after its detailed route (0 markers) had parted from run 17's.
+error after its detailed route (0 markers) had parted from run 17's, and run 19, a clean run of commit b8ef2cc (the
+same flow inputs), stopped the same way; its global route overflow was not read. Runs 20 to 22 start from run 18's
+placement and are judged by the timing and layout checks of their record (no DRC): run 20 is the flow without the
+wide clock rule and with the macros hung in order of name, run 21 the same with the macros in reverse order (another
+detailed route; its antenna check failed on one net, and its area was not read), and run 22 the flow of commit
+ed0484a, which wrote the record. The area of runs 20 and 22 is the cell area of their record figures and the nine
+macros' 0.708 mm2.
 
 ==== ============================ ============ ========== ========== ========== ========== ========== ==============
 run  content                      stage        WNS (ns)   TNS (ns)   hold (ns)  overflow   DRC        cell area
@@ -43,4 +49,8 @@ run  content                      stage        WNS (ns)   TNS (ns)   hold (ns)  
 16   latch leaf buffer, record    ECO route    +0.126     0.000      +0.067     0          \-         1.764 mm2 \*\*
 17   fifth clean make signoff     sign-off     +0.126     0.000      +0.067     0          0          1.764 mm2 \*\*
 18   sixth clean make signoff     ECO route    stopped    \-         \-         0          0          \-
+19   seventh clean make signoff   ECO route    stopped    \-         \-         not read   0          \-
+20   no wide rule, macro order    ECO route    +0.323     0.000      +0.017     0          \-         1.777 mm2 \*\*
+21   run 20, macros reversed      ECO route    +0.258     0.000      +0.052     0          \-         not read
+22   branch balance, record       ECO route    +0.192     0.000      +0.084     0          \-         1.768 mm2 \*\*
 ==== ============================ ============ ========== ========== ========== ========== ========== ==============
