@@ -449,21 +449,22 @@ stage                          buffers  reason
 input pad and root             2        the pad cell and the root buffer below it
 trunk                          1 to 2   about 860 um from the root to the centre at 800 um spacing
 trunk end                      2        two shared buffers for the fanout limit, then the branch driver
-balance                        0 to 1   ``sg13g2_buf_4`` that bring a branch's sinks to the latest branch
+balance                        1 to 6   ``sg13g2_buf_4`` that bring a branch's sinks to the latest branch (run 22)
 quadrant buffer or clock gate  1
 tree                           3 to 4   about 500 to 1,500 sinks a tree, leaves of eight, 400 um spacing
 ============================== ======== ==========================================================================
 
-This gives 9 to 12 stages, against about 14 and up to eight padding buffers with a single register tree below
-the centre. The branch nets between tree cells are routed on Metal4 and Metal5 at twice the minimum width and
-spacing, and the tree is built and balanced on an estimate with those layers' resistance and capacitance (the
-resistance halved for the width), so that the balance holds once routed. A branch net keeps the rule when an
-antenna diode is placed on it. Leaf nets route with the signals. The
+This gives 10 to 17 stages, against about 14 and up to eight padding buffers with a single register tree below
+the centre. The branch nets between tree cells are routed on Metal4 and Metal5 at the default width and spacing,
+with no non-default rule, so that a repair round routes again only the nets that it changes. The tree is built and
+balanced on an estimate with the mean of those layers' resistance and capacitance. Leaf nets route with the
+signals. The
 SRAM clock pins (``A_CLK`` and ``A_BIST_CLK``) are kept off the tree builder, which would give them an early
 branch of their own, and each macro hangs on a copy of the nearest register-tree leaf buffer.
 
-Delay buffers in front of each branch input bring the middle of its sinks' arrivals to that of the latest branch.
-Each leaf buffer of ``clk`` whose sinks arrive more than 0.25 ns ahead of the latest sink then gets ``sg13g2_buf_4``
+Delay buffers in front of each branch input bring the middle of its sinks' arrivals to that of the latest branch,
+first on the placement estimate and again on the global route's parasitics, since the long branch nets from the
+trunk's end detour once routed. Each leaf buffer of ``clk`` whose sinks arrive more than 0.25 ns ahead of the latest sink then gets ``sg13g2_buf_4``
 delay buffers in front of it, at most eight, first on the estimate and again in the functional repair round on
 the extracted wires of the routed chip. ``spi_sck`` and ``jtag_tck`` reach their muxes through a trunk from a buffer
 below their pad. Hold repair adds delay on data paths only, in the functional constraints and then in shift mode,
