@@ -170,22 +170,22 @@ They read the late and early arrivals with the 5% derates at every flip-flop and
 database with parasitics extracted by the flow's rules. Insertion counts from the ``clk`` port and includes the
 input pad cell. The constraints' board driver model (a ``sg13g2_buf_4`` on the port) adds 0.297 ns at the slow
 corner and 0.121 ns at the fast one ahead of the port, which the board's own clock driver replaces. The figures of
-run 17's final database are given in the following table.
+run 23's final database are given in the following table.
 
 ========================== ================== ================== ========== ==================================
 figure                     func, mbist, jtag  shift, capture     limit      source
 ========================== ================== ================== ========== ==================================
-latest arrival, slow       2.366 ns           2.366 ns           3.5 ns     ``clock_insertion``, run 17
-latest arrival, fast       1.264 ns           1.264 ns           3.5 ns     ``clock_insertion``, run 17
-earliest arrival, slow     1.802 ns           1.661 ns                      ``clock_insertion``, run 17
-earliest arrival, fast     0.833 ns           0.761 ns                      ``clock_insertion``, run 17
-skew within clk, slow      0.317 ns           not measured       0.6 ns     ``clock_skew``, run 17
-skew within clk, fast      0.313 ns           not measured       0.6 ns     ``clock_skew``, run 17
+latest arrival, slow       2.959 ns           2.992 ns           3.5 ns     ``clock_insertion``, run 23
+latest arrival, fast       1.515 ns           1.543 ns           3.5 ns     ``clock_insertion``, run 23
+earliest arrival, slow     2.314 ns           2.076 ns                      ``clock_insertion``, run 23
+earliest arrival, fast     1.088 ns           0.962 ns                      ``clock_insertion``, run 23
+skew within clk, slow      0.340 ns           not measured       0.6 ns     ``clock_skew``, run 23
+skew within clk, fast      0.281 ns           not measured       0.6 ns     ``clock_skew``, run 23
 ========================== ================== ================== ========== ==================================
 
-The latest sink is a register of lane 3's candidate table (``read_data_q[23]``) at both corners and in every mode.
-The falling-edge ``jtag_tdo`` registers, which take the falling edge of ``clk`` in shift and capture, hang on the
-root of the TAP tree and do not set the insertion (Specification, section 5).
+In func, mbist and jtag the latest sink is a register of lane 0 (``state3_beta_q[15]``) at both corners. In shift
+and capture it is the TAP's ``tdo_enable_q`` at the slow corner and the SPI's ``held_data_q[12]`` at the fast one,
+whose clocks pass the test clock muxes.
 
 3 Port budgets
 ==============
@@ -394,7 +394,7 @@ through the TAP as follows.
 4. Shift a 0 into bit 0 before the next run.
 
 In the netlist simulation of the project check ``mbist_netlist``, the result was read 178 us after the start with
-every macro passing (``make checks``, run 17).
+every macro passing (``make checks``, run 23).
 
 7.2 Result fields
 -----------------
@@ -460,12 +460,12 @@ timing models leave out the board driver model on the clock ports, so their arcs
 9 Open and estimated figures
 ============================
 
-The chip is signed off: run 17, ``make signoff`` from a clean checkout of commit 9fa8c7a, gave SIGNOFF PASS with
-every project check passing (runs, run 17). The clock figures of section 2.3 and the MBIST run of section 7.1 are
-run 17's, and the others name the run that gave them. No sign-off figure is open. A second ``make signoff`` of
-the same inputs (run 18) stopped in a repair round on a global router error, which the flow does not handle yet.
+The chip is signed off: run 23, ``make signoff`` from a clean checkout of commit ed0484a, gave SIGNOFF PASS with
+every project check passing (runs, run 20). The clock figures of section 2.3 and the MBIST run of section 7.1 are
+run 23's, and the others name the run that gave them. No sign-off figure is open. Release 1.0 (run 17) passed once
+in three clean runs of its inputs; a second clean run of ed0484a is open until it passes.
 
-The hand-off views are written from run 17's final database. Its pads are those of section 1.2.
+The hand-off views are written from run 23's final database. Its pads are those of section 1.2.
 
 The following are not specified: the package and bond diagram, the board's clock driver and trace delays, the I/O
 supply current, and scan test patterns with their fault coverage.

@@ -1,10 +1,10 @@
 .. =============================================================================
 .. 20_repair_rounds.rst
-.. Runs 20 to 22: why make signoff did not repeat, and repair rounds that pass on another detailed route
+.. Runs 20 to 23: why make signoff did not repeat, and repair rounds that pass on another detailed route
 .. =============================================================================
 
 ==========================================================================
-Runs 20 to 22: Repeatable Clock Tree and Repair Rounds without Wide Rule
+Runs 20 to 23: Repeatable Clock Tree and Repair Rounds without Wide Rule
 ==========================================================================
 
 1 Question
@@ -156,3 +156,35 @@ wire length                         4.691 m        4.647 m        4.619 m
 
 Run 22 was kept over run 20 for its hold slack (+0.084 against +0.017 ns) and power (53.33 against 57.65 mW), at
 0.23 ns more insertion, which stays 0.51 ns inside the 3.5 ns limit.
+
+5 Clean runs
+============
+
+Run 23 is ``make signoff`` on a fresh clone of commit ed0484a in an empty build folder, started at 00:17:22 UTC on
+2026-12-25. It gave::
+
+    SIGNOFF PASS blumenau_chip: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    make signoff rc 0 wall 7273 s end 2026-12-25T02:18:35Z
+
+with every project check of ``make checks`` passing: 8 chains of 887 to 888 flip-flops and 5 lockup latches,
+scan shift through the pads for 1,840 cycles, netlist MBIST 9 of 9 macros with the stuck bit reported alone,
+``xprop`` 22 outputs, insertion 2.992 ns (shift and capture, slow; 2.959 ns in func, mbist and jtag), skew 0.340 ns
+slow and 0.281 ns fast, hold buffers 4.05% of cell area, utilization 60.04%, no signal shape off Metal1 to Metal5,
+and the strict antenna deck with no marker. ``record`` passed 20 of 20 against run 22's record, mutants 29 of 30
+and control mutants 20 of 20, DRC with the extra rules clean (863 rules, 949 ``Pad.fR`` markers inside the kit's
+pad cells uncounted as in run 17), LVS 25 of 25, IR drop 0.39% (VDD) and 0.28% (VSS), power 53.33 mW.
+
+The databases compared with ``cmp`` equal run 22's byte for byte: the netlist, the placed, clock tree, global and
+detailed route databases, the extraction of the detailed route, each repair round's and the antenna stage's
+database, and the final database and netlist. The GDS differs only in the date fields of its 394 library and
+structure headers. So the macro order was
+the only run-to-run difference that the flow met, and a clean run now repeats the run whose record it compares.
+
+Stage times, flow 4,432 s: synthesis, scan, floorplan and grid 60 s, placement 663 s, stitching 100 s, clock tree
+181 s, global route 629 s, detailed route 1,026 s, functional round 556 s with its extraction, shift round 326 s
+with its extraction, antenna 713 s (three rounds), finish 178 s; sign-off run 2,839 s, of which DRC 2,833 s; project
+checks 1,419 s beside it. A second clean run (run 24) was started beside it at the same time and stopped by hand two
+minutes in, during placement, to give run 23 the cores; it was started again at 01:55 UTC, while run 23's DRC ran,
+and shared the machine with it for the last 23 minutes.
+
+``make views`` on run 23's build wrote all 17 views in 102 s at four threads.
