@@ -462,8 +462,8 @@ timing models leave out the board driver model on the clock ports, so their arcs
 
 The chip is signed off: run 23, ``make signoff`` from a clean checkout of commit ed0484a, gave SIGNOFF PASS with
 every project check passing (runs, run 20). The clock figures of section 2.3 and the MBIST run of section 7.1 are
-run 23's, and the others name the run that gave them. No sign-off figure is open. Release 1.0 (run 17) passed once
-in three clean runs of its inputs; a second clean run of ed0484a is open until it passes.
+run 23's, and the others name the run that gave them. No sign-off figure is open. Run 24, a second clean run of
+ed0484a, gave the same verdict and databases. Release 1.0 (run 17) passed once in three clean runs of its inputs.
 
 The hand-off views are written from run 23's final database. Its pads are those of section 1.2.
 

@@ -1,10 +1,10 @@
 .. =============================================================================
 .. 20_repair_rounds.rst
-.. Runs 20 to 23: why make signoff did not repeat, and repair rounds that pass on another detailed route
+.. Runs 20 to 24: why make signoff did not repeat, and repair rounds that pass on another detailed route
 .. =============================================================================
 
 ==========================================================================
-Runs 20 to 23: Repeatable Clock Tree and Repair Rounds without Wide Rule
+Runs 20 to 24: Repeatable Clock Tree and Repair Rounds without Wide Rule
 ==========================================================================
 
 1 Question
@@ -188,3 +188,20 @@ minutes in, during placement, to give run 23 the cores; it was started again at 
 and shared the machine with it for the last 23 minutes.
 
 ``make views`` on run 23's build wrote all 17 views in 102 s at four threads.
+
+Run 24 is the same on another fresh clone of ed0484a, started at 01:55 UTC beside run 23's DRC, and later beside the
+release run below. It gave::
+
+    SIGNOFF PASS blumenau_chip: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    make signoff rc 0 wall 7350 s end 2026-12-25T04:00:17Z
+
+with every project check passing and the same figures as run 23 (record 20 of 20). Its databases, compared the same
+way, equal run 22's byte for byte, and its GDS equals run 23's but for the same header dates, so the detailed routes
+of runs 22, 23 and 24 are equal. Its flow stages took 4,374 s (synthesis to grid 46 s, placement 609 s, stitching
+95 s, clock tree 172 s, global route 619 s, detailed route 1,011 s, functional round 552 s, shift round 326 s,
+antenna 756 s, finish 188 s), its sign-off run 2,975 s (DRC 2,967 s), and its project checks 1,539 s.
+
+``signoff run signoff/blumenau_chip.toml --release -j 6 --out build/signoff/release`` on run 23's build, from the
+working checkout at commit b1c2179 with the lock present, gave ``SIGNOFF PASS blumenau_chip: 30 passed; not
+applicable: frozen, rebuilt, levels, faults`` in 2,879 s, ``lock`` 2 of 2; its DRC left out the kit's extra rules
+(release above 10,000 cells) and did not count the 949 ``Pad.fR`` markers inside the pad cells.
