@@ -280,8 +280,8 @@ reset             minimum     effect
 ================= =========== ==================================================================================
 
 After ``rst_n``, RUN is clear, the tables are marked invalid, bank 0 of the coefficient memory is active and the SRAM
-contents are kept. RUN is refused until the host writes ``CTRL.TABLES_LOADED`` (Interface, section 4). In scan mode
-``rst_n`` replaces the reset synchronizer outputs directly and also resets the TAP.
+contents are kept. RUN is refused until the host has written ``CTRL.TABLES_LOADED`` in an earlier write (Interface,
+section 4). In scan mode ``rst_n`` replaces the reset synchronizer outputs directly and also resets the TAP.
 
 5 Test access
 =============
@@ -360,7 +360,8 @@ section 6).
 code   instruction  DR length     data register
 ====== ============ ============= ===========================================================================
 0x1    IDCODE       32            0x1B3C6001, captured at Capture-DR
-0x2    SCAN_MODE    1             the scan-mode bit, set by a 1 at Update-DR while ``test_mode`` is high
+0x2    SCAN_MODE    1             the scan-mode bit, captured at Capture-DR and set by a 1 at Update-DR while
+                                   ``test_mode`` is high
 0x3    MBIST        LANES + 13    MBIST start level and results (section 7), 17 bits at four lanes
 other  BYPASS       1             captures 0
 ====== ============ ============= ===========================================================================
@@ -409,9 +410,10 @@ bits                           field
 0                              start level, as last written
 1                              done
 2                              pass, every macro passed
-3                              refused, RUN was set at the start
+3                              refused, RUN was set at the start; a refused start sets done and refused, with
+                               pass clear
 LANES + 8 .. 4 (12 .. 4)       fail mask, bit ``4 + i`` for the macro of MBIST index ``i``
-LANES + 12 .. LANES + 9        MBIST index of the first failing macro
+LANES + 12 .. LANES + 9        MBIST index of the first failing macro, zero when no macro fails
 (16 .. 13)
 ============================== =============================================================================
 

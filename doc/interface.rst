@@ -41,7 +41,7 @@ status_irq_n       out   south  interrupt, active low
 status_run         out   south  RUN is set
 status_trip        out   south  the trip is set
 status_sync        out   south  high in pad phase 0 of each period
-status_capture     out   south  capture records are being written
+status_capture     out   south  ``CTRL.CAPTURE_EN`` and RUN are both set
 ================== ===== ====== ========================================================================
 
 2 SPI frames
@@ -89,7 +89,8 @@ target  memory                        index bits         rule
         filled
 ======= ============================= ================== ==========================================================
 
-While the MBIST runs, every access to targets 0x1 to 0x5 is dropped with the error bit, and a read returns zero.
+Index bits outside a target's field are ignored. While the MBIST runs, every access to targets 0x1 to 0x5 is dropped
+with the error bit, and a read returns zero.
 
 4 Registers
 ===========
@@ -103,14 +104,17 @@ index  name           access content
 0x00   ID             r      0x4D50 in bits 31..16, version 0x01 in bits 15..8, ``LANES`` in bits 7..0
 0x01   CTRL           rw     bit 0 RUN; bit 1 CAPTURE_EN; bit 2 SWAP (write 1 requests, reads SWAP_PENDING);
                              bit 3 TABLES_LOADED (write 1, reads 0); bit 4 CLEAR_TRIP (write 1, reads 0);
-                             bits 6..5 FORCE_OVERRUN (decisions still to discard)
+                             bits 6..5 FORCE_OVERRUN (decisions still to discard, changed only by a CTRL write and by
+                             each decision, so a trip does not clear it)
 0x02   STATUS         r/w1c  bit 0 RUNNING; bit 1 TABLES_INVALID; bit 2 SWAP_PENDING; bit 3 ACTIVE_BANK;
                              bit 4 TRIP; bit 5 OVERRUN (sticky); bit 6 ERROR (sticky); bit 7 CAPTURE_FULL (sticky);
                              bit 8 CAPTURE_BUFFER; bit 9 MBIST_ACTIVE; bit 10 ENC_ERROR (sticky);
                              bit 11 FAULT (a ``gate_fault_n`` input is low); bit 12 GATE_ENABLE
-0x03   IRQ_ENABLE     rw     enables of STATUS bits 4 to 7 and 10 onto ``status_irq_n``
+0x03   IRQ_ENABLE     rw     bit ``n`` enables STATUS bit ``n`` onto ``status_irq_n``, for ``n`` = 4 to 7 and 10;
+                             other bits read zero
 0x04   PERIOD         rw     bits 15..0 sample period in pad phases; RUN clear; at least ``PERIOD_min``
-0x05   CONV           rw     bits 7..0 conversion wait in pad phases, 8 to 255; RUN clear; keeps ``PERIOD_min``
+0x05   CONV           rw     bits 7..0 conversion wait in pad phases, 8 to 255; RUN clear; keeps ``PERIOD_min``; a
+                             write below 8 is dropped and sets the error bit
 0x06   DEADTIME       rw     bits 3..0 dead time in pad phases; RUN clear
 0x07   MINPULSE       rw     bits 3..0 minimum pulse width in pad phases; RUN clear
 0x08   ENC_CTRL       rw     bit 0 Z_EN; bit 1 DIR; RUN clear
@@ -118,12 +122,16 @@ index  name           access content
 0x0A   ANGLE_OFFSET   rw     bits 15..0 angle loaded by the index pulse; RUN clear
 0x0B   POSITION       r      bits 15..0 encoder transitions, up or down
 0x0C   ANGLE          r      bits 15..0 electrical angle
-0x0D   SPEED          r      bits 15..0 ``omega`` of the latest sample
+0x0D   SPEED          r      bits 15..0 ``omega`` of the latest sample, updated at each carrier start, including that
+                             of a sample that a RUN clear abandons
 0x0E   DECISION       r      latest decision: bits 5..0 ``c1``, 11..6 ``c2``, 20..12 duty, 22..21 band, 23 virtual
 0x0F   COST           r      bits 23..0 cost of the latest decision
 0x10   SAMPLE_COUNT   r      bits 15..0 carrier starts since RUN was set, less one
 0x11   EVAL_CYCLES    r      bits 15..0 cycles from the first to the last step-2 score of the latest sample, plus one
 ====== ============== ====== ========================================================================================
+
+Writes to read-only registers and to indices not listed are ignored without the error bit, and indices not listed
+read zero.
 
 The reset values are given in the following table. Every register not listed resets to zero.
 
@@ -138,10 +146,11 @@ MINPULSE       2
 ANGLE_STEP     64
 ============== ================================================
 
-Setting RUN is refused with the error bit while TABLES_INVALID, MBIST_ACTIVE or TRIP is set. Clearing RUN stops the
-sample timer at once, switches the gates off, and abandons the sample in progress. ``status_irq_n`` is low while any
-enabled STATUS bit is set. Writing 1 to a sticky STATUS bit clears it. TABLES_LOADED written while the MBIST runs is
-dropped with the error bit.
+Setting RUN is refused with the error bit while TABLES_INVALID, MBIST_ACTIVE or TRIP is set. A RUN write is judged
+on the state before the write, so TABLES_LOADED or CLEAR_TRIP in the same write does not let it through. Clearing RUN
+stops the sample timer at once, switches the gates off, and abandons the sample in progress. ``status_irq_n`` is low
+while any enabled STATUS bit is set. Writing 1 to a sticky STATUS bit clears it. TABLES_LOADED written while the MBIST
+runs is dropped with the error bit.
 
 5 Supplies
 ==========
@@ -161,7 +170,8 @@ code   instruction  DR length    data register
 ====== ============ ============ =======================================================================
 0x1    IDCODE       32           0x1B3C6001 (version 1, part 0xB3C6, manufacturer field zero, as no JEDEC
                                  code is assigned); selected after a TAP reset
-0x2    SCAN_MODE    1            the scan-mode bit; takes effect only while ``test_mode`` is high
+0x2    SCAN_MODE    1            the scan-mode bit, which Capture-DR loads; takes effect only while
+                                 ``test_mode`` is high
 0x3    MBIST        LANES + 13   MBIST control and result, below
 0xF    BYPASS       1            captures 0
 ====== ============ ============ =======================================================================
@@ -177,7 +187,9 @@ bits                     content
 0                        start level
 1                        done
 2                        pass (all macros passed)
-3                        refused (RUN was set at the start)
+3                        refused (RUN was set at the start); a refused start sets
+                         done and refused, with pass clear
 LANES + 8 .. 4           fail mask, bit ``i`` for the macro of MBIST index ``i``
-LANES + 12 .. LANES + 9  MBIST index of the first failing macro
+LANES + 12 .. LANES + 9  MBIST index of the first failing macro, zero when no
+                         macro fails
 ======================== ============================================================

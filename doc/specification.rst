@@ -45,7 +45,9 @@ signed value is arithmetic (rounding towards minus infinity).
 quantity                 format        notes
 ======================== ============= ========================================================================
 ADC current word         signed 16     one count is one current LSB
+current offset           signed 16     ``off_k``, in current counts
 ADC DC-link word         unsigned 16
+DC-link threshold        unsigned 16   ``vdc_th0`` to ``vdc_th2``
 state component          signed 16     alpha, beta, x, y, in current counts
 candidate increment      signed 16     change of a state component over one period
 coefficient ``T``, ``A`` signed Q1.14  16384 is 1.0
@@ -92,16 +94,16 @@ The shortest period is set by the latency bound ``LAT = 64 * ceil(64 / LANES) + 
     PERIOD_min = CONV + 7 + LAT / 4      (pad phases)
 
 At four lanes ``LAT`` is 1,100 cycles. With ``CONV`` = 34 (1.02 us) the shortest period is 316 pad phases
-(1,264 cycles, 105.2 kHz). A write of ``PERIOD`` or ``CONV`` that would give a shorter period is dropped and sets
+(1,264 cycles, 105.5 kHz). A write of ``PERIOD`` or ``CONV`` that would give a shorter period is dropped and sets
 the error bit. The following table gives the rate for each accepted lane count at that conversion time.
 
 ======= ============= ============== =============== ==================
 LANES   evaluation    LAT (cycles)   shortest period sample rate
 ======= ============= ============== =============== ==================
-3       1,408         1,484          1,648 cycles    80.7 kHz
-4       1,024         1,100          1,264 cycles    105.2 kHz
-5       832           908            1,072 cycles    124.1 kHz
-6       704           780            944 cycles      140.9 kHz
+3       1,408         1,484          1,648 cycles    80.9 kHz
+4       1,024         1,100          1,264 cycles    105.5 kHz
+5       832           908            1,072 cycles    124.4 kHz
+6       704           780            944 cycles      141.2 kHz
 ======= ============= ============== =============== ==================
 
 The evaluation time counts the step-2 sweep alone. The remaining 76 cycles of ``LAT`` are budgeted in the
@@ -227,9 +229,11 @@ duty is 256 and the applied increment is ``u = d(c1)``. For a virtual vector (``
     duty  = min(max(q, dmin), 256)
     u_j   = (duty * d_j(c1)) >>> 8           for all four components
 
-``W[30:16]`` is ``floor(2^31 / (d_alpha^2 + d_beta^2))``, so ``q`` is the duty (in 1/256) that brings the alpha-beta
-prediction nearest to ``ref2``. The table writer must keep ``d_alpha^2 + d_beta^2`` at 2^16 or more for a virtual
-vector, so that the reciprocal fits 15 bits.
+``W[30:16]`` is ``floor(2^31 / (d_alpha^2 + d_beta^2))``, and ``q`` approximates the duty (in 1/256) that brings the
+alpha-beta prediction nearest to ``ref2`` within the truncation of ``W``. The truncation takes less than 1% off ``q``
+while ``d_alpha^2 + d_beta^2`` is at most 2^24, and up to almost 50% just above 2^30, where ``W`` is 1 in place of
+almost 2. The table writer must keep ``d_alpha^2 + d_beta^2`` above 2^16 for a virtual vector, so that the
+reciprocal fits 15 bits.
 
 The decision (``c1``, ``c2``, duty, band, virtual flag, cost) goes to the PWM shadow register, to the capture unit
 and to the ``DECISION`` and ``COST`` registers. The increment ``u`` becomes the applied increment of the next period
@@ -287,27 +291,32 @@ to three decisions (its value), each of which then gives an overrun. A discarded
 capture unit and the ``DECISION`` register.
 
 The trip is set by an overrun in two consecutive periods or by either ``gate_fault_n`` input being low (after its
-synchronizer). The trip switches all gates off at the next pad phase edge, clears RUN, and sets the sticky ``TRIP``
-status bit and ``status_trip``. ``CTRL.CLEAR_TRIP`` clears it only when both fault inputs are high.
+synchronizer). The trip switches all gates off at the next pad phase edge, clears RUN, and sets ``status_trip`` and
+the ``TRIP`` status bit, which only ``CTRL.CLEAR_TRIP`` clears. ``status_run`` and ``status_trip`` follow the gates
+within one pad phase. A carrier start at the pad phase edge that switches the gates off still takes place.
+``CTRL.CLEAR_TRIP`` clears the trip only when both fault inputs are high. Otherwise it has no effect and sets no
+error bit.
 
 3.8 Encoder
 -----------
 
 ``enc_a``, ``enc_b`` and ``enc_z`` pass two-flop synchronizers. Each valid quadrature transition moves ``POSITION``
 by one and ``ANGLE`` by ``ANGLE_STEP``, up for the sequence A leading B (reversed by ``ENC_CTRL.DIR``). A
-transition of both inputs at once is ignored and sets the sticky ``ENC_ERROR`` status bit. A rising edge of
-``enc_z`` sets ``ANGLE`` to ``ANGLE_OFFSET`` when ``ENC_CTRL.Z_EN`` is set. ``theta0`` is the value of ``ANGLE`` at
-the carrier start. A synchronized transition takes effect two or three clock cycles after the pin changes, so an
-encoder edge within four cycles of a carrier start may fall in either sample.
+transition of both inputs at once is ignored and sets the sticky ``ENC_ERROR`` status bit, and the new input levels
+are the reference for the next transition. A rising edge of ``enc_z`` sets ``ANGLE`` to ``ANGLE_OFFSET`` when
+``ENC_CTRL.Z_EN`` is set. ``theta0`` is the value of ``ANGLE`` at the carrier start. A synchronized transition takes
+effect two or three clock cycles after the pin changes, so an encoder edge less than four ``clk`` cycles before a
+carrier start may fall in either sample.
 
 3.9 Capture
 -----------
 
 While ``CTRL.CAPTURE_EN`` and RUN are set, the capture unit writes a record of two 64-bit words for each decision
 into the capture buffer that it is filling. A buffer holds 128 records (record ``n`` at words ``2n`` and ``2n+1``).
+Whenever ``CTRL.CAPTURE_EN`` and RUN both become set, the unit starts again at record 0 of the buffer being filled.
 When a buffer is full, the unit sets the sticky ``CAPTURE_FULL`` status bit and fills the other buffer.
 ``STATUS.CAPTURE_BUFFER`` gives the buffer being filled, and the host reads the other one. ``status_capture`` is high
-while records are being written. The record layout is given in the following table.
+while ``CTRL.CAPTURE_EN`` and RUN are both set. The record layout is given in the following table.
 
 ====== ========= =====================================
 word   bits      content
@@ -378,11 +387,12 @@ word       content (bits 15..0, bits 31..16)
 20         ``w`` in bits 3..0, ``dmin`` in bits 15..8
 ========== ============================================================
 
-Writing 1 to ``CTRL.SWAP`` requests a swap. The banks swap at the next carrier start, or at once while RUN is clear.
-From the request until the swap, ``STATUS.SWAP_PENDING`` is set, and every host access to the coefficient memory is
-dropped with the error bit set (a read returns zero). After a swap the inactive bank holds the values of the bank
-that was active before, not the latest writes. A host that updates coefficients therefore writes the complete set to
-the inactive bank, requests the swap, waits for ``SWAP_PENDING`` to clear, and writes the next set.
+Writing 1 to ``CTRL.SWAP`` requests a swap, and a request while one is pending has no further effect. The banks swap
+at the next carrier start, or at once while RUN is clear. From the request until the swap, ``STATUS.SWAP_PENDING`` is
+set, and every host access to the coefficient memory is dropped with the error bit set (a read returns zero). After a
+swap the inactive bank holds the values of the bank that was active before, not the latest writes. A host that
+updates coefficients therefore writes the complete set to the inactive bank, requests the swap, waits for
+``SWAP_PENDING`` to clear, and writes the next set.
 
 4.3 Host access and the schedule
 --------------------------------
@@ -495,11 +505,11 @@ reset             minimum     effect
                               ``sck`` frame logic asynchronously. After the release, the rest of a frame that was
                               open is ignored: no word is accepted until ``spi_cs_n`` has been high. A frame that
                               opens at or after the release is accepted, because the ``spi_cs_n`` synchronizer
-                              keeps running during the reset. The boundary is one ``clk`` cycle wide: a frame whose
-                              ``spi_cs_n`` falls within the last ``clk`` cycle before the release counts as opening
-                              at the release. Outside scan mode it does not reset the TAP. An MBIST
-                              start level that the TAP still holds is not taken as a start: a start is accepted
-                              only after the level has been seen low.
+                              keeps running during the reset. A frame whose ``spi_cs_n`` falls after the last
+                              rising ``clk`` edge before ``rst_n`` rises counts as opening at the release.
+                              Outside scan mode it does not reset the TAP. An MBIST start level that the TAP
+                              still holds is not taken as a start: a start is accepted only after the level has
+                              been seen low.
 ``jtag_trst_n``   100 ns low  Resets the TAP and its registers alone (instruction IDCODE, scan-mode bit clear,
                               MBIST start level low). An MBIST run in progress stops and reports not done. It must
                               be low at power-up.
