@@ -231,6 +231,29 @@ module blumenau_tb;
   end
 
   // ===========================================================================
+  // Power window
+  // ===========================================================================
+
+  // The power check averages activity between these two figures of the
+  // workload run: the rise of status_capture, which is RUN set with capture
+  // enabled at the pins, and the fall of status_run.
+  bit     window_report = 0;
+  longint window_start_ns = -1;
+  longint window_end_ns = -1;
+
+  always @(posedge status_capture)
+    if (window_report && window_start_ns < 0) begin
+      window_start_ns = $time;
+      $display("FIGURE sustained_start_ns %0d", window_start_ns);
+    end
+
+  always @(negedge status_run)
+    if (window_report && window_start_ns >= 0 && window_end_ns < 0) begin
+      window_end_ns = $time;
+      $display("FIGURE sustained_end_ns %0d", window_end_ns);
+    end
+
+  // ===========================================================================
   // Watchdog
   // ===========================================================================
 
@@ -616,6 +639,8 @@ module blumenau_tb;
     $display("FIGURE latency_cycles %0d", latency);
     check_equal(bench_pkg::period, period_minimum(bench_pkg::conv, lanes), "workload at the shortest period");
     check_equal(latency, latency_bound(lanes), "latency at the shortest period");
+    check(window_start_ns >= 0 && window_end_ns > window_start_ns,
+          $sformatf("power window from %0d ns to %0d ns", window_start_ns, window_end_ns));
 
     // capture buffer 0 holds records 0 to 127
     host::read_status(status);
@@ -1791,6 +1816,7 @@ module blumenau_tb;
 
     case (test)
       "workload", "step", "revolution", "virtual", "ties", "overrun", "bands": begin
+        window_report = test == "workload";
         run_case(test, tripped_at);
         if (case_loaded && test == "workload")
           test_workload();
