@@ -295,6 +295,16 @@ module blumenau_tb;
 
   task automatic power_up();
     logic [31:0] id;
+
+    // Simulation applies an asynchronous reset on its edge only, so the
+    // resets are high for a nanosecond before they fall at power-up
+    if (!bench_pkg::powered) begin
+      wait_ns(1.0);
+      rst_n = 1;
+      u_jtag.trst_n = 1;
+      wait_ns(1.0);
+    end
+
     rst_n = 0;
     test_mode = 0;
     gate_enable = 1;
