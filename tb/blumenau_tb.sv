@@ -1565,7 +1565,37 @@ module blumenau_tb;
                             REG_DECISION + position, hold_cycle));
   endtask
 
+  // Five TMS ones reach Test-Logic-Reset, which disables the test logic like
+  // jtag_trst_n: the run stops and reports not done, the start level is low
+  task automatic mbist_stopped_by_tms(input int delay_cycles);
+    logic [31:0]   status;
+    mbist_result_t result;
+
+    host::write_register(REG_CTRL, CTRL_TABLES_LOADED);
+    host::mbist_scan(1'b0, result);
+    wait_cycles(8);
+    host::mbist_scan(1'b1, result);
+    wait_cycles(delay_cycles);
+    host::jtag_reset_by_tms();
+    wait_cycles(100);
+
+    host::read_status(status);
+    check_equal(status[STATUS_MBIST_ACTIVE], 0,
+                $sformatf("STATUS.MBIST_ACTIVE after Test-Logic-Reset %0d cycles into the run", delay_cycles));
+    check_equal(status[STATUS_TABLES_INVALID], 1,
+                $sformatf("tables invalid after the run stopped %0d cycles in", delay_cycles));
+
+    // the capture shows the TAP's state, and the update of 0 stops a run left going
+    host::mbist_scan(1'b0, result);
+    check_equal(result.done, 0, $sformatf("MBIST done after Test-Logic-Reset %0d cycles into the run", delay_cycles));
+    check_equal(result.start, 0,
+                $sformatf("MBIST start level after Test-Logic-Reset %0d cycles into the run", delay_cycles));
+    wait_cycles(16);
+    host::expect_error(0, $sformatf("Test-Logic-Reset %0d cycles into the run", delay_cycles));
+  endtask
+
   task automatic test_resets();
+    int            reset_delays [3] = '{100, 900, 3000};
     logic [63:0]   data;
     logic [63:0]   high_bits;
     logic [63:0]   word;
@@ -1732,6 +1762,22 @@ module blumenau_tb;
     check_equal(result.start, 0, "MBIST start level after jtag_trst_n");
     host::mbist_run(result);
     check_equal(result.pass, 1, "MBIST pass after the stopped run");
+
+    // Test-Logic-Reset reached through jtag_tms during an MBIST run
+    $display("%0.1f ns: Test-Logic-Reset through jtag_tms during MBIST", $realtime);
+    foreach (reset_delays[index])
+      mbist_stopped_by_tms(reset_delays[index]);
+    host::write_register(REG_CTRL, CTRL_TABLES_LOADED);
+    u_adc0.arm();
+    u_adc1.arm();
+    start_count = carrier_count;
+    set_run(0);
+    wait_carrier(start_count + 1, 8 * bench_pkg::period);
+    wait_cycles(16);
+    check_equal(status_run, 1, "RUN after the runs stopped by Test-Logic-Reset");
+    check(gate_out != 0, "gates follow the decisions after the runs stopped by Test-Logic-Reset");
+    host::write_register(REG_CTRL, 0);
+    host::expect_error(0, "RUN after the runs stopped by Test-Logic-Reset");
 
     // an MBIST start level held through rst_n starts nothing
     $display("%0.1f ns: MBIST start level through rst_n", $realtime);
