@@ -319,6 +319,15 @@ package bench_host_pkg;
         data_out &= (64'(1) << count) - 1;
     endtask
 
+    // Run-Test/Idle to Update-DR. The sequence ends after the falling edge in
+    // Update-DR, and jtag_tck rests low there until the next request.
+    static task jtag_scan_dr_to_update(input logic [63:0] data_in, input int count);
+      logic [127:0] tdo_bits;
+      logic [127:0] tms_bits;
+      tms_bits = 128'b001 | (128'(1) << (count + 2)) | (128'(1) << (count + 3));
+      jtag_sequence(tms_bits, 128'(data_in) << 3, count + 4, tdo_bits);
+    endtask
+
     static task jtag_scan_ir(input logic [3:0] code, output logic [3:0] captured);
       logic [127:0] tdo_bits;
       jtag_sequence(128'b01_1000_0011, 128'(code) << 4, 10, tdo_bits);

@@ -1302,7 +1302,44 @@ module blumenau_tb;
       check_equal(tdo_bits[cycle], 1, "jtag_tdo released in the pause state");
   endtask
 
+  // TCK rests low after the falling edge in Update-DR, which IEEE 1149.1
+  // allows and where the update takes effect
+  real rest_ns = 1500.0;
+
+  // clk cycles in which any gate of the mask is on
+  task automatic count_gates_on(input logic [11:0] mask, input int cycles, output int count);
+    count = 0;
+    repeat (cycles) begin
+      @(negedge clk);
+      if ((gate_out & mask) != 0)
+        count++;
+    end
+  endtask
+
+  // A DR scan to Update-DR, a rest there, then Run-Test/Idle. STATUS is read
+  // with its address edges timed so that the word is fetched 300 ns into
+  // the rest.
+  task automatic status_during_update_rest(input int length, input logic [63:0] data,
+                                           output logic [31:0] status);
+    real to_update_ns = 2.0 * u_jtag.half_period_ns * (length + 4);
+    real address_ns = 2.0 * u_spi.half_period_ns * 24;
+    fork
+      begin
+        host::jtag_scan_dr_to_update(data, length);
+        wait_ns(rest_ns);
+        host::jtag_clock_tms(1'b0);
+      end
+      begin
+        wait_ns(to_update_ns + 300.0 - address_ns);
+        host::read_status(status);
+      end
+    join
+  endtask
+
   task automatic test_jtag();
+    logic [31:0]  status;
+    int           start_count;
+    int           gates_on;
     logic [127:0] tdo_bits;
     logic [63:0] data;
     logic [63:0] pattern;
@@ -1352,6 +1389,15 @@ module blumenau_tb;
     host::mbist_scan(1'b0, result);
     check_equal(result.done, 0, "MBIST done before any run");
 
+    // MBIST start taken in Update-DR with jtag_tck resting low
+    wait_cycles(8);
+    host::expect_register(REG_STATUS, 32'(1) << STATUS_MBIST_ACTIVE, 0, "MBIST_ACTIVE before the start");
+    status_during_update_rest(lanes + 13, 64'h1, status);
+    check_equal(status[STATUS_MBIST_ACTIVE], 1, "STATUS.MBIST_ACTIVE with jtag_tck resting low in Update-DR");
+    host::mbist_scan(1'b0, result);
+    wait_cycles(16);
+    host::expect_register(REG_STATUS, 32'(1) << STATUS_MBIST_ACTIVE, 0, "MBIST stopped after the rest");
+
     // Pause-DR and Pause-IR in the middle of a shift
     host::select_instruction(IR_IDCODE);
     jtag_paused_shift(1'b0, 10, 22, 4, data);
@@ -1389,6 +1435,32 @@ module blumenau_tb;
     host::jtag_scan_dr(64'h0, 1, data);
     check_equal(data[0], 0, "scan-mode bit after test_mode low");
     host::expect_register(REG_ID, 32'hFFFF_FF00, 32'h4D50_0100, "SPI after scan mode");
+
+    // Scan mode taken in Update-DR with jtag_tck resting low and the gates
+    // switching. gate_out[7:0] carry the chain ends in scan mode, so only
+    // gate_out[11:8] must go low.
+    host::write_register(REG_CTRL, CTRL_TABLES_LOADED);
+    u_adc0.arm();
+    u_adc1.arm();
+    start_count = carrier_count;
+    set_run(0);
+    wait_carrier(start_count + 1, 8 * bench_pkg::period);
+    test_mode = 1;
+    host::select_instruction(IR_SCAN_MODE);
+    count_gates_on(12'hF00, 40, gates_on);
+    check(gates_on > 0, "gate_out[11:8] switching with test_mode high before SCAN_MODE");
+    bench_pkg::test_mode_on = 1;
+    host::jtag_scan_dr_to_update(64'h1, 1);
+    wait_ns(rest_ns - 1000.0);
+    count_gates_on(12'hF00, int'(1000.0 / clock_period_ns), gates_on);
+    check_equal(gates_on, 0,
+                "cycles of gate_out[11:8] on in the last microsecond of a jtag_tck rest in Update-DR of SCAN_MODE");
+    host::jtag_clock_tms(1'b0);
+    test_mode = 0;
+    wait_cycles(8);
+    power_up();
+    bench_pkg::test_mode_on = 0;
+    host::expect_register(REG_STATUS, 32'(1) << STATUS_RUNNING, 0, "RUN clear after the scan-mode rest");
 
     // the TAP reset by TMS selects IDCODE again
     host::jtag_reset_by_tms();
