@@ -24,6 +24,9 @@ package bench_fault_pkg;
   int reads [string];
   int writes [string];
 
+  // BIST-port reads and writes of all macros together
+  int bist_operations = 0;
+
   function automatic bit contains(string text, string pattern);
     if (pattern.len() == 0 || pattern.len() > text.len())
       return 0;

@@ -1058,6 +1058,71 @@ module blumenau_tb;
   // mbist
   // ===========================================================================
 
+  // last rising edges at the SPI and JTAG clock pins
+  realtime last_sck_rise = 0.0;
+  realtime last_tck_rise = 0.0;
+
+  always @(posedge spi_sck)
+    last_sck_rise = $realtime;
+
+  always @(posedge jtag_tck)
+    last_tck_rise = $realtime;
+
+  localparam int RUN_TOOK_EFFECT = 0;
+  localparam int MBIST_TOOK_EFFECT = 1;
+  localparam int BOTH_OR_NEITHER = 2;
+
+  // A CTRL write of RUN against an MBIST start, spacing_ns from the last
+  // spi_sck edge of the write to the jtag_tck edge that leaves Update-DR.
+  // Either RUN is set and the start refused, or the run starts and RUN is
+  // refused, and either sets the error bit.
+  task automatic run_against_mbist_start(input real spacing_ns, output int outcome);
+    real           write_edge_ns = 2.0 * u_spi.half_period_ns * (8 + 16 + 64);
+    real           update_edge_ns = 2.0 * u_jtag.half_period_ns * (lanes + 13 + 4) + u_jtag.half_period_ns;
+    real           seen_ns;
+    int            operations;
+    logic [31:0]   status;
+    mbist_result_t result;
+    word_queue_t   words;
+
+    u_adc0.arm();
+    u_adc1.arm();
+    operations = bench_fault_pkg::bist_operations;
+    @(posedge clk);
+    fork
+      host::write_register(REG_CTRL, CTRL_RUN);
+      begin
+        wait_ns(spacing_ns + write_edge_ns - update_edge_ns);
+        host::mbist_scan(1'b1, result);
+      end
+    join
+    seen_ns = last_tck_rise - last_sck_rise;
+    wait_cycles(40);
+
+    // the scan of 0 reads the result and stops a run
+    host::read_status(status);
+    host::mbist_scan(1'b0, result);
+    if (status[STATUS_RUNNING] && status_run && !status[STATUS_MBIST_ACTIVE] && status[STATUS_ERROR]
+        && result.done && result.refused && !result.pass && bench_fault_pkg::bist_operations == operations)
+      outcome = RUN_TOOK_EFFECT;
+    else if (!status[STATUS_RUNNING] && !status_run && status[STATUS_MBIST_ACTIVE] && status[STATUS_ERROR]
+             && !result.done && bench_fault_pkg::bist_operations > operations)
+      outcome = MBIST_TOOK_EFFECT;
+    else begin
+      outcome = BOTH_OR_NEITHER;
+      fail({$sformatf("RUN write %0.2f clk cycles before the MBIST start edge: ", seen_ns / clock_period_ns),
+            $sformatf("RUNNING %0d, MBIST_ACTIVE %0d, ERROR %0d, ", status[STATUS_RUNNING],
+                      status[STATUS_MBIST_ACTIVE], status[STATUS_ERROR]),
+            $sformatf("MBIST done %0d pass %0d refused %0d, %0d BIST operations", result.done, result.pass,
+                      result.refused, bench_fault_pkg::bist_operations - operations)});
+    end
+
+    // RUN clear, tables valid, error bit clear
+    words = {64'(CTRL_TABLES_LOADED), 64'(32'(1) << STATUS_ERROR)};
+    host::spi_write(host::address(TARGET_REGISTERS, REG_CTRL), words);
+    host::expect_register(REG_STATUS, 32'h0000_0243, 0, "STATUS restored after a RUN write against an MBIST start");
+  endtask
+
   // An MBIST run stopped by jtag_trst_n in the march of the given macro, with
   // a capture read whose frame opens stop_after_ns ahead of the stop
   task automatic capture_read_at_mbist_stop(input int macro, input real stop_after_ns, output bit accepted);
@@ -1106,6 +1171,8 @@ module blumenau_tb;
     real           stop_after_ns;
     word_queue_t   words;
     int            writes;
+    int            outcome;
+    int            outcomes [3];
 
     power_up();
     check_equal(bench_fault_pkg::macro_paths.size(), lanes + 5, "SRAM macros in the design");
@@ -1140,6 +1207,20 @@ module blumenau_tb;
     host::mbist_scan(1'b0, result);
     host::write_register(REG_CTRL, 0);
     wait_cycles(16);
+
+    // RUN write and MBIST start swept across each other in half clk cycles
+    $display("%0.1f ns: RUN write against an MBIST start", $realtime);
+    host::write_register(REG_CTRL, CTRL_TABLES_LOADED);
+    host::expect_error(0, "tables loaded before the sweep");
+    outcomes = '{0, 0, 0};
+    for (int step = -2 * 6; step <= 2 * 12; step++) begin
+      run_against_mbist_start(step * clock_period_ns / 2.0, outcome);
+      outcomes[outcome]++;
+    end
+    $display("RUN write against an MBIST start: RUN %0d times, MBIST %0d times, both or neither %0d times",
+             outcomes[RUN_TOOK_EFFECT], outcomes[MBIST_TOOK_EFFECT], outcomes[BOTH_OR_NEITHER]);
+    check(outcomes[RUN_TOOK_EFFECT] > 0 && outcomes[MBIST_TOOK_EFFECT] > 0,
+          "the sweep reaches both orders of RUN write and MBIST start");
 
     // a passing run, with host accesses during it
     host::mbist_scan(1'b0, result);

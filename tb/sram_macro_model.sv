@@ -76,8 +76,11 @@ module sram_macro_model #(
 
   // BIST port
   always @(posedge bist_clock)
-    if (bist_select)
+    if (bist_select) begin
       operate(bist_enable, bist_write_enable, bist_read_enable, bist_address, bist_write_data, bist_bit_mask);
+      if (bist_enable && (bist_write_enable || bist_read_enable))
+        bench_fault_pkg::bist_operations++;
+    end
 
   // Usage rules of the macro. Both ports stay idle in the cycle before and the
   // cycle after a change of the BIST select, and the delay setting is tied high.
