@@ -365,6 +365,41 @@ package bench_host_pkg;
       result = decode_mbist(data);
     endtask
 
+    // Back-to-back scans, each leaving Update-DR with TMS high straight into
+    // Select-DR and the next Capture-DR, the last one to Run-Test/Idle
+    static task mbist_scan_chain(input bit start_level, input int scans, output mbist_result_t results [$]);
+      logic [127:0] tms_bits = 128'b1;
+      logic [127:0] tdi_bits = 0;
+      logic [127:0] tdo_bits;
+      logic [63:0]  data;
+      int           length = lanes + 13;
+      int           first;
+
+      if (1 + scans * (length + 4) > 128) begin
+        fail($sformatf("%0d chained MBIST scans do not fit one TAP sequence", scans));
+        scans = 127 / (length + 4);
+      end
+      if (instruction != IR_MBIST)
+        select_instruction(IR_MBIST);
+
+      // Select-DR, Capture-DR, the shift, Exit1-DR, Update-DR, then Select-DR or Run-Test/Idle
+      for (int scan = 0; scan < scans; scan++) begin
+        first = 1 + scan * (length + 4);
+        tdi_bits[first + 2] = start_level;
+        tms_bits[first + length + 1] = 1;
+        tms_bits[first + length + 2] = 1;
+        tms_bits[first + length + 3] = scan < scans - 1;
+      end
+      jtag_sequence(tms_bits, tdi_bits, 1 + scans * (length + 4), tdo_bits);
+
+      results = {};
+      for (int scan = 0; scan < scans; scan++) begin
+        first = 1 + scan * (length + 4);
+        data = 64'(tdo_bits >> (first + 2)) & ((64'(1) << length) - 1);
+        results.push_back(decode_mbist(data));
+      end
+    endtask
+
     // Polls until done and gives the cycles from start_cycle
     static task mbist_wait(input longint start_cycle, output mbist_result_t result, output longint cycles);
       longint limit = longint'((lanes + 5) * (10 * 256 + 8)) + 2000;

@@ -1123,6 +1123,110 @@ module blumenau_tb;
     host::expect_register(REG_STATUS, 32'h0000_0243, 0, "STATUS restored after a RUN write against an MBIST start");
   endtask
 
+  function automatic bit same_result(mbist_result_t seen, mbist_result_t expected);
+    return seen.done == expected.done && seen.pass == expected.pass && seen.refused == expected.refused
+        && seen.fail_mask == expected.fail_mask && seen.first == expected.first;
+  endfunction
+
+  // Done clear, and the result fields read zero until done is set
+  function automatic bit not_done(mbist_result_t seen);
+    return !seen.done && !seen.pass && !seen.refused && seen.fail_mask == 0 && seen.first == 0;
+  endfunction
+
+  function automatic string result_text(mbist_result_t seen);
+    return $sformatf("done %0d pass %0d refused %0d fail mask 0x%0h first %0d", seen.done, seen.pass, seen.refused,
+                     seen.fail_mask, seen.first);
+  endfunction
+
+  function automatic mbist_result_t refused_result();
+    mbist_result_t result;
+    result.start = 1;
+    result.done = 1;
+    result.pass = 0;
+    result.refused = 1;
+    result.fail_mask = 0;
+    result.first = 0;
+    return result;
+  endfunction
+
+  // A capture shows the run not done or one of the results given whole
+  task automatic check_capture(input mbist_result_t seen, input mbist_result_t allowed [$], input string what);
+    bit whole = not_done(seen);
+    foreach (allowed[index])
+      whole |= same_result(seen, allowed[index]);
+    if (!whole)
+      fail($sformatf("%s: MBIST register captured %s", what, result_text(seen)));
+  endtask
+
+  // A start scan chained straight into four polls; the first capture is
+  // taken before the start
+  task automatic polls_after_start(input mbist_result_t allowed [$], input string what,
+                                   output mbist_result_t last);
+    mbist_result_t results [$];
+    host::mbist_scan_chain(1'b1, 5, results);
+    foreach (results[scan]) begin
+      check_equal(results[scan].start, scan > 0, $sformatf("%s: start level in capture %0d", what, scan));
+      check_capture(results[scan], allowed, $sformatf("%s, capture %0d", what, scan));
+    end
+    last = results[results.size() - 1];
+  endtask
+
+  // A refused start with RUN set leaves done set and refused set
+  task automatic leave_refused_result();
+    mbist_result_t result;
+    host::write_register(REG_CTRL, CTRL_TABLES_LOADED);
+    u_adc0.arm();
+    u_adc1.arm();
+    set_run(0);
+    host::mbist_scan(1'b1, result);
+    wait_cycles(16);
+    host::mbist_scan(1'b0, result);
+    check(same_result(result, refused_result()), {"refused result before the polls: ", result_text(result)});
+    host::write_register(REG_CTRL, 0);
+    host::expect_error(1, "MBIST start refused with RUN set");
+  endtask
+
+  // Polls straight after starts at four clk phases at 20 MHz and at 2 MHz,
+  // then rst_n asserted within the two jtag_tck edges before a Capture-DR,
+  // each after a refused start
+  task automatic polls_around_starts_and_resets();
+    mbist_result_t allowed [$];
+    mbist_result_t result;
+    mbist_result_t last;
+    real           half_period_ns = u_jtag.half_period_ns;
+    real           capture_edge_ns = 5.0 * half_period_ns;
+
+    allowed = {refused_result()};
+    for (int trial = 0; trial < 5; trial++) begin
+      leave_refused_result();
+      @(posedge clk);
+      wait_ns((trial % 4) * clock_period_ns / 4.0 + 0.3);
+      if (trial == 4)
+        u_jtag.half_period_ns = 250.0;
+      polls_after_start(allowed, $sformatf("start %0d after a refused start, jtag_tck half period %0.0f ns", trial,
+                                           u_jtag.half_period_ns), last);
+      u_jtag.half_period_ns = half_period_ns;
+      check(not_done(last), $sformatf("start %0d: run in progress at the last poll", trial));
+      host::mbist_scan(1'b0, result);
+    end
+
+    for (real reset_ns = 30.0; reset_ns < capture_edge_ns; reset_ns += 20.0) begin
+      leave_refused_result();
+      fork
+        host::mbist_scan(1'b0, result);
+        begin
+          wait_ns(reset_ns);
+          pulse_reset(100.0);
+        end
+      join
+      check_capture(result, allowed, $sformatf("rst_n %0.0f ns before Capture-DR", capture_edge_ns - reset_ns));
+      wait_cycles(8);
+      host::mbist_scan(1'b0, result);
+      check(not_done(result), {"MBIST register after rst_n: ", result_text(result)});
+    end
+    host::expect_error(0, "polls after starts and resets");
+  endtask
+
   // An MBIST run stopped by jtag_trst_n in the march of the given macro, with
   // a capture read whose frame opens stop_after_ns ahead of the stop
   task automatic capture_read_at_mbist_stop(input int macro, input real stop_after_ns, output bit accepted);
@@ -1173,6 +1277,7 @@ module blumenau_tb;
     int            writes;
     int            outcome;
     int            outcomes [3];
+    mbist_result_t allowed [$];
 
     power_up();
     check_equal(bench_fault_pkg::macro_paths.size(), lanes + 5, "SRAM macros in the design");
@@ -1249,6 +1354,13 @@ module blumenau_tb;
     check_equal(result.fail_mask, 0, "MBIST fail mask");
     host::mbist_scan(1'b0, result);
 
+    // polls chained straight after a start, the passing result before it
+    allowed = {result};
+    polls_after_start(allowed, "start after a passing run", result);
+    check(not_done(result), "run in progress at the last poll after a passing run");
+    host::mbist_scan(1'b0, result);
+    wait_cycles(16);
+
     // tables invalid until loaded again
     host::read_status(status);
     check_equal(status[STATUS_MBIST_ACTIVE], 0, "MBIST_ACTIVE after the run");
@@ -1267,6 +1379,19 @@ module blumenau_tb;
     // a full run with its length checked
     host::mbist_run(result);
     check_equal(result.pass, 1, "second MBIST pass");
+
+    // a refused start polled straight after, the passing result before it
+    allowed = {result, refused_result()};
+    host::write_register(REG_CTRL, CTRL_TABLES_LOADED);
+    u_adc0.arm();
+    u_adc1.arm();
+    set_run(0);
+    polls_after_start(allowed, "start refused with RUN set", result);
+    check(same_result(result, refused_result()), {"refused result at the last poll: ", result_text(result)});
+    host::mbist_scan(1'b0, result);
+    host::write_register(REG_CTRL, 0);
+    host::expect_error(1, "MBIST start refused with RUN set");
+    polls_around_starts_and_resets();
 
     // stuck cells in the last lane table and in capture buffer 1
     lane_pattern = $sformatf("g_lane[%0d].u_lane.u_cand", lanes - 1);
