@@ -71,6 +71,7 @@ package bench_pkg;
   int conv = 34;
   int period = 316;
   int deadtime = 2;
+  int minpulse = 2;
 
   // cycle of the edge that registers the last ADC word, per conversion
   localparam int MAX_SAMPLES = 200;

@@ -231,6 +231,66 @@ module blumenau_tb;
   end
 
   // ===========================================================================
+  // Leg levels at the gate pins
+  // ===========================================================================
+
+  // A leg's level changes where its conducting switch turns off. When the
+  // same switch turns on again after the gap, the level changed twice, the
+  // second time DEADTIME pad phases before the switch came back. Every level
+  // between two changes must last MINPULSE pad phases. A change counts only
+  // once a switch of the leg turns on after it while the gates are enabled,
+  // so that RUN clear, the trip and gate_enable cut nothing short.
+  int     leg_switch [6] = '{-1, -1, -1, -1, -1, -1};
+  int     leg_released [6] = '{-1, -1, -1, -1, -1, -1};
+  longint leg_release_cycle [6];
+  longint leg_change_cycle [6] = '{-1, -1, -1, -1, -1, -1};
+  int     levels_judged = 0;
+
+  function automatic void judge_level(int leg, longint change_cycle);
+    longint phases;
+    if (leg_change_cycle[leg] >= 0) begin
+      phases = (change_cycle - leg_change_cycle[leg]) / 4;
+      levels_judged++;
+      if (phases < bench_pkg::minpulse)
+        fail($sformatf("leg %0d level of %0d pad phases at the gate pins, MINPULSE %0d", leg, phases,
+                       bench_pkg::minpulse));
+    end
+    leg_change_cycle[leg] = change_cycle;
+  endfunction
+
+  always @(negedge clk) begin
+    automatic longint cycle = bench_pkg::cycle;
+    automatic bit     enabled = bench_pkg::monitors_on() && status_run && !status_trip && gate_enable;
+
+    for (int leg = 0; leg < 6; leg++) begin
+      automatic int conducting = gate_out[2 * leg] ? 1 : (gate_out[2 * leg + 1] ? 0 : -1);
+
+      if (!enabled) begin
+        leg_switch[leg] = -1;
+        leg_released[leg] = -1;
+        leg_change_cycle[leg] = -1;
+        continue;
+      end
+
+      if (leg_switch[leg] >= 0 && conducting != leg_switch[leg]) begin
+        leg_released[leg] = leg_switch[leg];
+        leg_release_cycle[leg] = cycle;
+        leg_switch[leg] = -1;
+      end
+
+      if (conducting >= 0 && leg_switch[leg] < 0) begin
+        if (leg_released[leg] >= 0) begin
+          judge_level(leg, leg_release_cycle[leg]);
+          if (conducting == leg_released[leg])
+            judge_level(leg, cycle - 4 * bench_pkg::deadtime);
+        end
+        leg_switch[leg] = conducting;
+        leg_released[leg] = -1;
+      end
+    end
+  end
+
+  // ===========================================================================
   // Power window
   // ===========================================================================
 
@@ -443,6 +503,7 @@ module blumenau_tb;
         REG_PERIOD:     bench_pkg::period = int'(setting[15:0]);
         REG_CONV:       bench_pkg::conv = int'(setting[7:0]);
         REG_DEADTIME:   bench_pkg::deadtime = int'(setting[3:0]);
+        REG_MINPULSE:   bench_pkg::minpulse = int'(setting[3:0]);
         REG_ENC_CTRL:   enc_direction = setting[1] ? -1 : 1;
         REG_ANGLE_STEP: angle_step = int'(setting[15:0]);
         default: ;
@@ -522,6 +583,7 @@ module blumenau_tb;
     int          start_count;
     int          overruns = 0;
     int          moved_before;
+    int          judged_before = levels_judged;
     logic [31:0] status;
     logic [31:0] value;
 
@@ -625,6 +687,7 @@ module blumenau_tb;
     check_equal(value, unsigned16(enc_direction * (u_encoder.moved - moved_before) * angle_step), "ANGLE");
 
     check(u_pwm.periods_checked >= (tripped_at < 0 ? samples + 1 : tripped_at + 1), "every period checked");
+    check(levels_judged > judged_before, "leg levels judged at the gate pins");
     $display("case %s: %0d samples, %0d periods of gates checked, %0d latencies of %0d to %0d cycles", name,
              samples, u_pwm.periods_checked, u_pwm.latency_count, u_pwm.latency_minimum, u_pwm.latency_maximum);
   endtask

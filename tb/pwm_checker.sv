@@ -60,15 +60,20 @@ module pwm_checker (
     armed = 0;
   endfunction
 
-  // Leg levels and dead-time counts for the pad phase that starts now
+  // Leg levels and dead-time counts for the pad phase that starts now. The
+  // on-interval of the period gives each leg's target level, and the level
+  // follows it only once it has held for MINPULSE pad phases, within a
+  // period and across a carrier start. count holds the pad phases since the
+  // level changed and starts saturated, so the first change after RUN is
+  // never held back.
   function automatic void advance_legs();
     int line = period_index - 1;
     for (int leg = 0; leg < 6; leg++) begin
-      int value = 0;
+      int target = 0;
       if (line >= 0)
-        value = (phase >= bench_pkg::leg_start[line][leg] && phase < bench_pkg::leg_end[line][leg]);
-      if (value != level[leg]) begin
-        level[leg] = value;
+        target = (phase >= bench_pkg::leg_start[line][leg] && phase < bench_pkg::leg_end[line][leg]);
+      if (target != level[leg] && count[leg] + 1 >= bench_pkg::minpulse) begin
+        level[leg] = target;
         count[leg] = 0;
       end
       else if (count[leg] < COUNT_LIMIT)
