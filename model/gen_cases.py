@@ -392,6 +392,110 @@ class BoundaryStimulus:
 
 
 # =============================================================================
+# Minimum pulse across the carrier start
+# =============================================================================
+
+# Every candidate of bands 0, 2 and 3 is one virtual vector, in which legs 2
+# and 4 are in S_b only and so on over [t_a, t_act). Every candidate of band 1
+# is the plain state with all upper switches on. All sequences tie, and c1 0
+# wins every sample.
+CARRIER_VIRTUAL = Candidate("virtual 0x2B 0x1D", 0x2B, 0x1D, 6, True)
+CARRIER_PLAIN = Candidate("upper switches", 0x3F)
+CARRIER_DC_LINK = (35000, 38000)
+CARRIER_LEGS = (2, 4)
+
+# duty of each decision, None for the plain state of band 1
+CARRIER_DUTIES = (255, 22, None, 22, 255, 23, 255, 22)
+
+
+def carrier_tables(case):
+    candidate_words = []
+    duty_words = []
+    for band in range(4):
+        candidate = CARRIER_PLAIN if band == 1 else CARRIER_VIRTUAL
+        candidate_words += [candidate_word(candidate, band)] * model.CANDIDATES
+        duty_words += [duty_word(candidate, band)] * model.CANDIDATES
+    return model.Tables(candidate_words, duty_words, sincos_table(), coefficient_words(case))
+
+
+def carrier_dc_link(index):
+    return CARRIER_DC_LINK[1 if CARRIER_DUTIES[index] is None else 0]
+
+
+# ADC words whose decision has the duty of CARRIER_DUTIES, found by moving the
+# measured state along the winner's increment
+class CarrierStimulus:
+    def __init__(self):
+        self.index = 0
+
+    def words(self, controller, theta, dc_link_word):
+        target = CARRIER_DUTIES[self.index]
+        self.index += 1
+        tables = controller.tables
+
+        def duty_of(scale):
+            state = np.zeros(model.COMPONENTS)
+            state[0:2] = -scale * direction
+            words = current_words(3.0 * DECOMPOSITION.T @ state, dc_link_word)
+            front = model.front_end(
+                words, theta, controller.previous_theta, controller.increment, controller.coefficients,
+                tables.sincos,
+            )
+            word = tables.duty_word(front.band, 0)
+            if not model.is_virtual(word):
+                return words, 256
+            return words, model.unclamped_duty(word, tables.increment(front.band, 0), front.ref2, front.base1)
+
+        direction = np.zeros(2)
+        words, duty = duty_of(0.0)
+        if target is None:
+            assert duty == 256
+            return words
+
+        band = model.dc_link_band(dc_link_word, controller.coefficients.thresholds)
+        direction = np.array(tables.increment(band, 0)[0:2], dtype=float)
+        low = duty_of(0.0)[1]
+        high = duty_of(1.0)[1]
+        guess = (target - low) / (high - low)
+        for step in range(2048):
+            for scale in (guess + step / 1024.0, guess - step / 1024.0):
+                words, duty = duty_of(scale)
+                if duty == target:
+                    return words
+        raise AssertionError("no ADC words give duty %d" % target)
+
+
+def off_across(before, after, leg, period):
+    # pad phases off from the end of the on-interval before to the start of the one after
+    start, end = before.intervals[leg]
+    head = after.intervals[leg][0]
+    return (period - end) + head
+
+
+def held_levels(results, leg, period, minpulse):
+    # The leg's level in each pad phase from the first decision on. A change
+    # waits until the level has held for minpulse pad phases, and the level
+    # before counts as held long enough.
+    level = 0
+    held = minpulse
+    levels = []
+    for result in results:
+        start, end = result.intervals[leg]
+        for phase in range(period):
+            target = int(start <= phase < end)
+            if target != level and held >= minpulse:
+                level = target
+                held = 0
+            held += 1
+            levels.append(level)
+    return levels
+
+
+def first_on_phase(levels, index, period):
+    return levels[index * period:(index + 1) * period].index(1)
+
+
+# =============================================================================
 # Cases
 # =============================================================================
 
@@ -421,6 +525,7 @@ class Case:
     forces: dict = field(default_factory=dict)
     seed: int = 1
     stimulus: object = None
+    tables: object = None
 
     def dc_link_word(self, index):
         if callable(self.dc_link):
@@ -474,10 +579,13 @@ class Run:
 
 
 def run_case(case):
-    candidates = candidate_set()
-    if case.ties:
-        candidates = tie_set(candidates)
-    tables = build_tables(candidates, coefficient_words(case))
+    if case.tables:
+        tables = case.tables(case)
+    else:
+        candidates = candidate_set()
+        if case.ties:
+            candidates = tie_set(candidates)
+        tables = build_tables(candidates, coefficient_words(case))
     registers = case.registers()
     check_register_writes(registers)
 
@@ -693,6 +801,31 @@ def check_boundary(run):
     ]
 
 
+def check_carrier(run):
+    results = run.results
+    period = run.registers.period
+    minpulse = run.registers.minpulse
+    duties = [result.duty if result.virtual else None for result in results]
+    assert duties == list(CARRIER_DUTIES), "duties %s" % duties
+    assert all((result.c1, result.c2) == (0, 0) for result in results)
+    for leg in CARRIER_LEGS:
+        assert results[0].intervals[leg] == (151, 403)
+        assert results[1].intervals[leg] == (12, 34)
+        assert results[2].intervals[leg] == (0, period)
+        assert off_across(results[0], results[1], leg, period) == minpulse - 1
+        assert off_across(results[2], results[3], leg, period) == 12
+        assert off_across(results[4], results[5], leg, period) == minpulse
+        assert off_across(results[6], results[7], leg, period) == minpulse - 1
+        levels = held_levels(results, leg, period, minpulse)
+        assert [first_on_phase(levels, index, period) for index in (1, 3, 5, 7)] == [13, 15, 13, 13]
+    return [
+        "checked: legs 2 and 4 off for 14 pad phases across the carrier starts of periods 2 and 8, for 12 at the "
+        "start of period 4 after a period on throughout, for 15 across the carrier start of period 6",
+        "held to MINPULSE, legs 2 and 4 come on at pad phases 13, 15, 13 and 13 of periods 2, 4, 6 and 8 instead of "
+        "12, 12, 13 and 12",
+    ]
+
+
 # =============================================================================
 # Case list
 # =============================================================================
@@ -749,6 +882,11 @@ def case_list():
             "boundary", "winning step-2 states on a step of the scaled error, first group of every lane",
             47, (0, 8000), (0, -1500), 2, stimulus=BoundaryStimulus(),
         ), check_boundary),
+        (Case(
+            "carrier", "minimum pulse width across the carrier start, legs 2 and 4 in S_b only",
+            len(CARRIER_DUTIES), (0, 0), (0, 0), 0, dc_link=carrier_dc_link, period=405, minpulse=15,
+            stimulus=CarrierStimulus(), tables=carrier_tables,
+        ), check_carrier),
     ]
 
 

@@ -2227,6 +2227,10 @@ module blumenau_tb;
         // winners whose cost moves with the lowest bits of the step-2 base
         if (case_loaded && test == "ties")
           run_case("boundary", tripped_at);
+
+        // minimum pulse width across the carrier start
+        if (case_loaded && test == "virtual")
+          run_case("carrier", tripped_at);
       end
       "access":  test_access();
       "resets":  test_resets();
