@@ -1173,7 +1173,8 @@ module blumenau_tb;
       outcome = MBIST_TOOK_EFFECT;
     else begin
       outcome = BOTH_OR_NEITHER;
-      fail({$sformatf("RUN write %0.2f clk cycles before the MBIST start edge: ", seen_ns / clock_period_ns),
+      fail({$sformatf("last spi_sck edge of the RUN write %0.2f clk cycles ", seen_ns / clock_period_ns),
+            "before the jtag_tck edge leaving Update-DR: ",
             $sformatf("RUNNING %0d, MBIST_ACTIVE %0d, ERROR %0d, ", status[STATUS_RUNNING],
                       status[STATUS_MBIST_ACTIVE], status[STATUS_ERROR]),
             $sformatf("MBIST done %0d pass %0d refused %0d, %0d BIST operations", result.done, result.pass,
@@ -1263,7 +1264,7 @@ module blumenau_tb;
     for (int trial = 0; trial < 5; trial++) begin
       leave_refused_result();
       @(posedge clk);
-      wait_ns((trial % 4) * clock_period_ns / 4.0 + 0.3);
+      wait_ns((trial % 4) * clock_period_ns / 4.0);
       if (trial == 4)
         u_jtag.half_period_ns = 250.0;
       polls_after_start(allowed, $sformatf("start %0d after a refused start, jtag_tck half period %0.0f ns", trial,
