@@ -467,7 +467,7 @@ class CarrierStimulus:
 
 def off_across(before, after, leg, period):
     # pad phases off from the end of the on-interval before to the start of the one after
-    start, end = before.intervals[leg]
+    end = before.intervals[leg][1]
     head = after.intervals[leg][0]
     return (period - end) + head
 
