@@ -309,12 +309,12 @@ reset                   ``rst_n``                 replaces the synchronized rese
 5.2 Entering scan mode
 ----------------------
 
-Scan mode is the scan-mode bit ANDed with ``test_mode``. The bit is clocked by the raw ``jtag_tck`` pad and stands
-outside the chains. A tester enters and leaves scan mode as follows.
+Scan mode is the scan-mode bit ANDed with ``test_mode``. The bit is clocked by the falling edge of the raw
+``jtag_tck`` pad and stands outside the chains. A tester enters and leaves scan mode as follows.
 
 1. Hold ``test_mode`` high and ``jtag_trst_n`` high, with ``clk`` running.
 2. Through the TAP, load the SCAN_MODE instruction (0x2) and shift 1 into its one-bit data register. The bit is set
-   at Update-DR.
+   at the falling ``jtag_tck`` edge in Update-DR.
 3. From then on, the SPI and TAP logic runs from ``clk`` through the two clock muxes, and ``jtag_tck`` clocks only
    the scan-mode bit. The TAP registers are part of the chains.
 4. Shift with ``adc_data[8]`` high and capture with it low, at the 40 ns test clock.
@@ -352,9 +352,10 @@ no fault coverage is specified.
 The TAP follows IEEE 1149.1 with a 4-bit instruction register and no boundary-scan register, so it has no EXTEST,
 SAMPLE or PRELOAD instruction (Specification, section 8.3). ``jtag_tck`` runs at up to 20 MHz. ``jtag_tms`` and
 ``jtag_tdi`` are sampled on the rising edge, and ``jtag_tdo`` changes on the falling edge and is driven only in
-Shift-IR and Shift-DR, high impedance otherwise. Registers shift least significant bit first. The instruction register
-captures 0b0001, and a TAP reset selects IDCODE. The instructions are given in the following table (Interface,
-section 6).
+Shift-IR and Shift-DR, high impedance otherwise. The instruction, the scan-mode bit and the MBIST start level change
+at the falling edge in Update-IR or Update-DR, so ``jtag_tck`` may stop low there. Registers shift least significant
+bit first. The instruction register captures 0b0001, and a TAP reset or Test-Logic-Reset selects IDCODE. The
+instructions are given in the following table (Interface, section 6).
 
 ====== ============ ============= ===========================================================================
 code   instruction  DR length     data register
@@ -389,9 +390,10 @@ lanes at 7.5 ns. The gate outputs are low for the whole run, and every table is 
 through the TAP as follows.
 
 1. Release ``rst_n`` and keep RUN clear. The start level must have been seen low since ``rst_n``.
-2. Load the MBIST instruction (0x3) and shift a 1 into bit 0. The run starts after the Update-DR.
+2. Load the MBIST instruction (0x3) and shift a 1 into bit 0. The start level rises at the falling ``jtag_tck`` edge
+   in Update-DR, and the run starts a few ``clk`` cycles later.
 3. Poll with further MBIST scans until done reads 1. Each scan must shift 1 into bit 0 again, because a low start
-   level at Update-DR stops a run in progress, which then reports not done.
+   level at Update-DR stops a run in progress, which then reports not done. Test-Logic-Reset stops it too.
 4. Shift a 0 into bit 0 before the next run.
 
 In the netlist simulation of the project check ``mbist_netlist``, the result was read 178 us after the start with
@@ -401,8 +403,9 @@ every macro passing (``make checks``, run 23).
 -----------------
 
 Capture-DR of the MBIST instruction loads the fields in the following table. The result fields read zero until done
-is set, and a new start clears them. The bit positions hold for any ``LANES``, and the values in parentheses are those
-at four lanes.
+is set, and a new start clears them. Until a new start has been seen and its outcome has reached the TAP, and after
+an ``rst_n`` assertion, a capture reads done and the result fields as zero, so a poll never sees a mixed result. The
+bit positions hold for any ``LANES``, and the values in parentheses are those at four lanes.
 
 ============================== =============================================================================
 bits                           field
@@ -413,8 +416,7 @@ bits                           field
 3                              refused, RUN was set at the start; a refused start sets done and refused, with
                                pass clear
 LANES + 8 .. 4 (12 .. 4)       fail mask, bit ``4 + i`` for the macro of MBIST index ``i``
-LANES + 12 .. LANES + 9        MBIST index of the first failing macro, zero when no macro fails
-(16 .. 13)
+LANES + 12 .. LANES + 9        MBIST index of the first failing macro (16 .. 13), zero when no macro fails
 ============================== =============================================================================
 
 The MBIST index of each macro is given in the following table (Specification, section 4.1).

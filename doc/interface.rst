@@ -105,7 +105,7 @@ index  name           access content
 0x01   CTRL           rw     bit 0 RUN; bit 1 CAPTURE_EN; bit 2 SWAP (write 1 requests, reads SWAP_PENDING);
                              bit 3 TABLES_LOADED (write 1, reads 0); bit 4 CLEAR_TRIP (write 1, reads 0);
                              bits 6..5 FORCE_OVERRUN (decisions still to discard, changed only by a CTRL write and by
-                             each decision, so a trip does not clear it)
+                             each decision, so the count left is kept over a trip and a RUN clear)
 0x02   STATUS         r/w1c  bit 0 RUNNING; bit 1 TABLES_INVALID; bit 2 SWAP_PENDING; bit 3 ACTIVE_BANK;
                              bit 4 TRIP; bit 5 OVERRUN (sticky); bit 6 ERROR (sticky); bit 7 CAPTURE_FULL (sticky);
                              bit 8 CAPTURE_BUFFER; bit 9 MBIST_ACTIVE; bit 10 ENC_ERROR (sticky);
@@ -177,9 +177,12 @@ code   instruction  DR length    data register
 ====== ============ ============ =======================================================================
 
 The MBIST data register is laid out as in the following table. Capture-DR loads the result fields and the current
-start level. Update-DR takes the start level from bit 0. A rising start level starts a run, after the level has been
-seen low since ``rst_n`` (specification, section 6.1). The result fields are valid while done is set, and a new
-start clears them.
+start level. Update-DR takes the start level from bit 0 at its falling ``jtag_tck`` edge, and Test-Logic-Reset
+lowers it. A rising start level starts a run, after the level has been seen low since ``rst_n`` (specification,
+section 6.1). The result fields are valid while done is set, and a new start clears them. From the Update-DR that
+raises the start level until the outcome of that start has reached the TAP, and from an ``rst_n`` assertion on,
+Capture-DR loads done and the result fields as zero. A capture therefore shows a whole result or done clear, at any
+``jtag_tck`` rate.
 
 ======================== ============================================================
 bits                     content

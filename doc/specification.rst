@@ -268,6 +268,12 @@ The legs outside the on-interval carry the zero vector (lower switches on). The 
 then applies to each leg's interval of length ``L``: with ``0 < L < MINPULSE`` the leg stays off for the whole
 period, and with ``P - L < MINPULSE`` and ``L > 0`` it stays on for the whole period.
 
+The minimum also holds for each level of a leg across carrier starts. A leg's level ``v`` changes only after it has
+held its value for at least ``MINPULSE`` pad phases. A change that the on-intervals call for earlier takes effect at
+the first pad phase at which ``v`` has held that long, if the on-interval still calls for it then, and is dropped
+otherwise. When RUN is set, ``v`` counts as having held long enough. This covers the off time of a leg in ``S_b``
+only, whose pieces [0, t_a) and [t_act, P) join the levels of the neighbouring periods.
+
 Dead time ``DEADTIME`` (pad phases) is inserted at every change of a leg's level ``v``. Each leg counts the pad
 phases since ``v`` last changed. The upper switch is on when ``v`` is 1 and the count is at least ``DEADTIME``, and
 the lower switch is on when ``v`` is 0 and the count is at least ``DEADTIME``. The count saturates, and it starts
@@ -474,11 +480,12 @@ branch of their own, and each macro hangs on a copy of the nearest register-tree
 
 Delay buffers in front of each branch input bring the middle of its sinks' arrivals to that of the latest branch,
 first on the placement estimate and again on the global route's parasitics, since the long branch nets from the
-trunk's end detour once routed. Each leaf buffer of ``clk`` whose sinks arrive more than 0.25 ns ahead of the latest sink then gets ``sg13g2_buf_4``
-delay buffers in front of it, at most eight, first on the estimate and again in the functional repair round on
-the extracted wires of the routed chip. ``spi_sck`` and ``jtag_tck`` reach their muxes through a trunk from a buffer
-below their pad. Hold repair adds delay on data paths only, in the functional constraints and then in shift mode,
-where a ``sg13g2_dlygate4sd3_1`` goes in front of any scan data input that the resizer leaves short.
+trunk's end detour once routed. Each leaf buffer of ``clk`` whose sinks arrive more than 0.25 ns ahead of the latest
+sink then gets ``sg13g2_buf_4`` delay buffers in front of it, at most eight, first on the estimate and again in the
+functional repair round on the extracted wires of the routed chip. ``spi_sck`` and ``jtag_tck`` reach their muxes
+through a trunk from a buffer below their pad. Hold repair adds delay on data paths only, in the functional
+constraints and then in shift mode, where a ``sg13g2_dlygate4sd3_1`` goes in front of any scan data input that the
+resizer leaves short.
 
 The input pad passes a falling edge about 0.6 ns later than a rising one at the slow corner. In shift and capture
 the TAP's two falling-edge registers (``jtag_tdo``) take the falling edge of ``clk`` through the test clock mux,
@@ -513,6 +520,9 @@ reset             minimum     effect
 ``jtag_trst_n``   100 ns low  Resets the TAP and its registers alone (instruction IDCODE, scan-mode bit clear,
                               MBIST start level low). An MBIST run in progress stops and reports not done. It must
                               be low at power-up.
+Test-Logic-Reset  1 ``tck``   Reached through ``jtag_tms``. At the falling ``jtag_tck`` edge in that state the TAP
+                              selects IDCODE and lowers the MBIST start level, so an MBIST run in progress stops
+                              and reports not done. The scan-mode bit is kept.
 ``spi_cs_n``      50 ns high  Ends the SPI frame. A word not yet handed to ``clk`` is dropped.
 ================= =========== ===================================================================================
 
@@ -538,7 +548,12 @@ swap request and carrier start in one   the swap takes effect at that carrier st
 cycle
 host access and MBIST                   every memory access is dropped with the error bit
 MBIST start and RUN set                 the start is refused; ``refused`` is set in the MBIST register and the
-                                        error bit is set
+                                        error bit is set. A RUN write performed in the ``clk`` cycle in which the
+                                        start is seen counts as RUN set
+MBIST start and ``CTRL.TABLES_LOADED``  the write is dropped with the error bit and the tables stay invalid, also
+                                        when it is performed in the ``clk`` cycle in which the start is seen
+MBIST start and host memory access      an access performed in the ``clk`` cycle in which the start is seen
+                                        completes, and the first macro changes hands after it
 RUN request while the tables are        refused with the error bit; the tables become valid when the host writes
 invalid, the MBIST runs or the trip     ``CTRL.TABLES_LOADED`` after the MBIST has ended
 is set
@@ -557,10 +572,10 @@ one register in one cycle               in the same cycle as a write-1-to-clear 
 7.1 Scan
 --------
 
-With ``test_mode`` high, the TAP's SCAN_MODE instruction sets the scan-mode bit. The bit is clocked by the raw
-``jtag_tck`` pad, cleared while ``test_mode`` is low, and kept out of the chains. Scan mode is the bit ANDed with
-``test_mode``, so holding ``test_mode`` low makes every test multiplexer a constant. The board ties ``test_mode``
-low.
+With ``test_mode`` high, the TAP's SCAN_MODE instruction sets the scan-mode bit. The bit is clocked by the falling
+edge of the raw ``jtag_tck`` pad, cleared while ``test_mode`` is low, and kept out of the chains. Scan mode is the
+bit ANDed with ``test_mode``, so holding ``test_mode`` low makes every test multiplexer a constant. The board ties
+``test_mode`` low.
 
 In scan mode the ``sck`` and ``tck`` logic is clocked from the ``clk`` pad through one clock mux each, and the reset
 synchronizer outputs are replaced by ``rst_n``. The eight chain inputs are ``adc_data[7:0]``, scan enable is
@@ -573,7 +588,8 @@ Synthesis maps every register to a plain flip-flop, and the flow replaces each o
 floorplan. The chains are stitched after placement. One serpentine runs over the core in bands 40 um high, from the
 south, west to east and back. It is cut into eight chains of 888 or 887 flip-flops, chain ``n`` from
 ``adc_data[n]`` to ``gate_out[n]``. In scan mode four clock trees exist: ``clk`` from the pad, the ``sck`` and
-``tck`` clock mux outputs, and the inverted ``tck`` branch of the ``jtag_tdo`` register. The flip-flops of each
+``tck`` clock mux outputs, and the inverted ``tck`` branch of the TAP's falling-edge registers (TDO, instruction and
+MBIST start level). The flip-flops of each
 smaller tree are kept together in the order, so each costs at most two crossings. A crossing gets a lockup latch
 (``sg13g2_dllrq_1``, reset tied inactive) that is open while the launching clock pin is low, so the capture side
 always takes the previous bit. A falling-edge launch into a rising-edge capture already has that half period and
@@ -619,9 +635,11 @@ master's hold is checked with the minimum output delay.
 8.3 JTAG
 --------
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register and no boundary scan. ``jtag_tdo`` changes on the
-falling edge of ``jtag_tck`` as the standard requires, and its 25 ns output budget is counted against a tester strobe
-at the next falling edge, one period after the change.
+The TAP follows IEEE 1149.1 with a 4-bit instruction register and no boundary scan. The instruction, the scan-mode
+bit and the MBIST start level take their new values at the falling edge of ``jtag_tck`` in Update-IR or Update-DR,
+so ``jtag_tck`` may stop low in either state. Test-Logic-Reset selects IDCODE and lowers the start level at its
+falling edge. ``jtag_tdo`` changes on the falling edge of ``jtag_tck`` as the standard requires, and its 25 ns
+output budget is counted against a tester strobe at the next falling edge, one period after the change.
 
 9 Floorplan, clocking and budgets
 =================================

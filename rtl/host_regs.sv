@@ -40,6 +40,7 @@ module host_regs #(
 
   // Control
   output logic                   run_o,
+  output logic                   run_set_o,
   output logic                   capture_enable_o,
   output logic [15:0]            period_o,
   output logic [7:0]             conv_o,
@@ -70,6 +71,7 @@ module host_regs #(
   input  logic [15:0]            sample_count_i,
   input  logic [15:0]            eval_cycles_i,
   input  logic                   mbist_active_i,
+  input  logic                   mbist_starting_i,
   input  logic                   mbist_refused_i,
   input  logic                   gate_enable_i,
   input  logic                   fault_i,
@@ -330,7 +332,7 @@ module host_regs #(
   assign write_angle_offset = register_write & (index == INDEX_ANGLE_OFFSET) & ~run_q;
 
   assign run_refused    = write_ctrl & data[0] & ~run_q & (tables_invalid_q | mbist_active_i | trip_i);
-  assign tables_refused = write_ctrl & data[3] & mbist_active_i;
+  assign tables_refused = write_ctrl & data[3] & (mbist_active_i | mbist_starting_i);
   assign field_refused  = register_write & run_clear_field
                         & (run_q
                            | ((index == INDEX_PERIOD) & ~period_ok)
@@ -369,7 +371,7 @@ module host_regs #(
         force_overrun_q <= force_overrun_q - 2'd1;
       end
 
-      if (mbist_active_i) begin
+      if (mbist_active_i | mbist_starting_i) begin
         tables_invalid_q <= 1'b1;
       end else if (write_ctrl & data[3]) begin
         tables_invalid_q <= 1'b0;
@@ -537,6 +539,7 @@ module host_regs #(
   // ---------------------------------------------------------------------------
 
   assign run_o            = run_q;
+  assign run_set_o        = write_ctrl & data[0] & ~run_refused;
   assign capture_enable_o = capture_enable_q;
   assign period_o         = period_q;
   assign conv_o           = conv_q;

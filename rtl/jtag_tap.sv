@@ -8,6 +8,7 @@ module jtag_tap #(
 ) (
   input  logic             tck,
   input  logic             tap_rst_n,
+  input  logic             core_rst_n,
   input  logic             jtag_tck_i,
   input  logic             jtag_trst_n_i,
   input  logic             test_mode_i,
@@ -18,6 +19,7 @@ module jtag_tap #(
 
   output logic             scan_mode_o,
   output logic             mbist_start_o,
+  input  logic             mbist_ack_i,
   input  logic             mbist_done_i,
   input  logic             mbist_pass_i,
   input  logic             mbist_refused_i,
@@ -97,15 +99,23 @@ module jtag_tap #(
   always_ff @(posedge tck or negedge tap_rst_n) begin
     if (!tap_rst_n) begin
       instruction_shift_q <= 4'b0001;
-      instruction_q       <= INSTRUCTION_IDCODE;
     end else begin
       case (state_q)
-        TEST_LOGIC_RESET: instruction_q       <= INSTRUCTION_IDCODE;
-        CAPTURE_IR:       instruction_shift_q <= 4'b0001;
-        SHIFT_IR:         instruction_shift_q <= {jtag_tdi_i, instruction_shift_q[3:1]};
-        UPDATE_IR:        instruction_q       <= instruction_shift_q;
-        default:          ;
+        CAPTURE_IR: instruction_shift_q <= 4'b0001;
+        SHIFT_IR:   instruction_shift_q <= {jtag_tdi_i, instruction_shift_q[3:1]};
+        default:    ;
       endcase
+    end
+  end
+
+  // Parallel outputs latch on the falling edge, as IEEE 1149.1 requires
+  always_ff @(negedge tck or negedge tap_rst_n) begin
+    if (!tap_rst_n) begin
+      instruction_q <= INSTRUCTION_IDCODE;
+    end else if (state_q == TEST_LOGIC_RESET) begin
+      instruction_q <= INSTRUCTION_IDCODE;
+    end else if (state_q == UPDATE_IR) begin
+      instruction_q <= instruction_shift_q;
     end
   end
 
@@ -121,25 +131,46 @@ module jtag_tap #(
   assign select_scan   = (instruction_q == INSTRUCTION_SCAN_MODE);
   assign select_mbist  = (instruction_q == INSTRUCTION_MBIST);
 
-  // MBIST results are held data, read only once done has passed through
-  logic done_sync;
+  // MBIST results
   logic start_level_q;
   logic scan_mode_q;
+  logic result_rst_n;
+  logic done_sync;
+  logic ack_sync;
+  logic start_pending;
+  logic result_valid;
+
+  // The results are read only with done synchronized, no start pending and
+  // the core out of reset. A start is pending from the update that raises the
+  // level until its acknowledge returns, which the sequencer raises after it
+  // has changed done and the fields. The core reset clears the fields at once,
+  // so it clears both synchronizers as well.
+  assign result_rst_n = tap_rst_n & core_rst_n;
 
   sync_2ff u_done_sync (
     .clk   (tck),
-    .rst_n (tap_rst_n),
+    .rst_n (result_rst_n),
     .d_i   (mbist_done_i),
     .q_o   (done_sync)
   );
 
+  sync_2ff u_ack_sync (
+    .clk   (tck),
+    .rst_n (result_rst_n),
+    .d_i   (mbist_ack_i),
+    .q_o   (ack_sync)
+  );
+
+  assign start_pending = start_level_q & ~ack_sync;
+  assign result_valid  = done_sync & ~start_pending;
+
   logic [MBIST_BITS-1:0] mbist_capture;
 
-  assign mbist_capture = {{(LANES + 12){done_sync}} & {mbist_first_fail_i,
-                                                       mbist_fail_mask_i,
-                                                       mbist_refused_i,
-                                                       mbist_pass_i,
-                                                       1'b1},
+  assign mbist_capture = {{(LANES + 12){result_valid}} & {mbist_first_fail_i,
+                                                          mbist_fail_mask_i,
+                                                          mbist_refused_i,
+                                                          mbist_pass_i,
+                                                          1'b1},
                           start_level_q};
 
   logic [31:0] data_capture;
@@ -173,19 +204,24 @@ module jtag_tap #(
 
   always_ff @(posedge tck or negedge tap_rst_n) begin
     if (!tap_rst_n) begin
-      data_q        <= 32'd0;
-      start_level_q <= 1'b0;
+      data_q <= 32'd0;
     end else begin
       case (state_q)
         CAPTURE_DR: data_q <= data_capture;
         SHIFT_DR:   data_q <= data_shifted;
-        UPDATE_DR: begin
-          if (select_mbist) begin
-            start_level_q <= data_q[0];
-          end
-        end
         default:    ;
       endcase
+    end
+  end
+
+  // Start level, lowered in Test-Logic-Reset
+  always_ff @(negedge tck or negedge tap_rst_n) begin
+    if (!tap_rst_n) begin
+      start_level_q <= 1'b0;
+    end else if (state_q == TEST_LOGIC_RESET) begin
+      start_level_q <= 1'b0;
+    end else if ((state_q == UPDATE_DR) & select_mbist) begin
+      start_level_q <= data_q[0];
     end
   end
 
@@ -195,14 +231,15 @@ module jtag_tap #(
   // Scan-mode bit
   // ---------------------------------------------------------------------------
 
-  // Clocked by the raw TCK pad and kept out of the chains. The bit can only be
-  // set. Once scan mode is on, the TAP runs from clk and its state means
-  // nothing, so only test_mode low or jtag_trst_n clears it.
+  // Clocked by the falling edge of the raw TCK pad and kept out of the
+  // chains. The bit can only be set. Once scan mode is on, the TAP runs from
+  // clk and its state means nothing, so only test_mode low or jtag_trst_n
+  // clears it.
   logic scan_reset_n;
 
   assign scan_reset_n = jtag_trst_n_i & test_mode_i;
 
-  always_ff @(posedge jtag_tck_i or negedge scan_reset_n) begin
+  always_ff @(negedge jtag_tck_i or negedge scan_reset_n) begin
     if (!scan_reset_n) begin
       scan_mode_q <= 1'b0;
     end else if ((state_q == UPDATE_DR) & select_scan & data_q[0]) begin

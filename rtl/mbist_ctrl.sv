@@ -11,8 +11,10 @@ module mbist_ctrl #(
 
   input  logic               start_level_i,
   input  logic               run_i,
+  input  logic               run_set_i,
   input  logic               host_busy_i,
   output logic               active_o,
+  output logic               starting_o,
   output logic               refused_o,
 
   output logic [LANES+4:0]   bist_sel_o,
@@ -25,6 +27,7 @@ module mbist_ctrl #(
   output logic               bist_expect_o,
   input  logic [LANES+4:0]   bist_fail_i,
 
+  output logic               ack_o,
   output logic               done_o,
   output logic               pass_o,
   output logic               result_refused_o,
@@ -64,10 +67,16 @@ module mbist_ctrl #(
   logic       armed_q;
   state_t     state_q;
   logic       start;
+  logic       blocked;
+  logic       begin_run;
   logic       abort;
 
-  assign start = armed_q & level & (state_q == STATE_IDLE);
-  assign abort = ~level & (state_q != STATE_IDLE) & (state_q != STATE_STOP);
+  // RUN set in this cycle's host write blocks the start as well, so that
+  // exactly one of the two takes effect
+  assign start     = armed_q & level & (state_q == STATE_IDLE);
+  assign blocked   = run_i | run_set_i;
+  assign begin_run = start & ~blocked;
+  assign abort     = ~level & (state_q != STATE_IDLE) & (state_q != STATE_STOP);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -81,6 +90,19 @@ module mbist_ctrl #(
       end else if (warm_q[1] & ~level) begin
         armed_q <= 1'b1;
       end
+    end
+  end
+
+  // The acknowledge follows the level three cycles late, two cycles after a
+  // start has changed done and the result fields. Their crossing paths are
+  // bounded to one cycle, so the TAP never sees the acknowledge ahead of them.
+  logic [2:0] ack_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ack_q <= 3'b000;
+    end else begin
+      ack_q <= {ack_q[1:0], level};
     end
   end
 
@@ -115,7 +137,7 @@ module mbist_ctrl #(
     end else begin
       case (state_q)
         STATE_IDLE: begin
-          if (start & ~run_i) begin
+          if (begin_run) begin
             state_q  <= STATE_PREPARE;
             active_q <= 1'b1;
             macro_q  <= 4'd0;
@@ -284,12 +306,12 @@ module mbist_ctrl #(
       fail_mask_q     <= '0;
       first_fail_q    <= 4'd0;
     end else begin
-      refused_pulse_q <= start & run_i;
+      refused_pulse_q <= start & blocked;
 
       if (start) begin
-        done_q       <= run_i;
+        done_q       <= blocked;
         pass_q       <= 1'b0;
-        refused_q    <= run_i;
+        refused_q    <= blocked;
         fail_mask_q  <= '0;
         first_fail_q <= 4'd0;
       end
@@ -312,6 +334,8 @@ module mbist_ctrl #(
   // An aborted run holds its select one cycle after the sequence goes idle,
   // so the run counts as active until the select is released.
   assign active_o         = active_q | (|select_q);
+  assign starting_o       = begin_run;
+  assign ack_o            = ack_q[2];
   assign refused_o        = refused_pulse_q;
   assign done_o           = done_q;
   assign pass_o           = pass_q;

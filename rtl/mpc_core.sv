@@ -193,7 +193,9 @@ module mpc_core #(
   logic [15:0] omega;
   logic [15:0] sample_count;
   logic [15:0] eval_cycles;
+  logic        run_set;
   logic        mbist_active;
+  logic        mbist_starting;
   logic        mbist_refused;
 
   host_regs #(
@@ -227,6 +229,7 @@ module mpc_core #(
     .capture_hm_rdata_i (capture_hm_rdata),
     .memory_busy_o      (memory_busy),
     .run_o              (run),
+    .run_set_o          (run_set),
     .capture_enable_o   (capture_enable),
     .period_o           (period),
     .conv_o             (conv),
@@ -255,6 +258,7 @@ module mpc_core #(
     .sample_count_i     (sample_count),
     .eval_cycles_i      (eval_cycles),
     .mbist_active_i     (mbist_active),
+    .mbist_starting_i   (mbist_starting),
     .mbist_refused_i    (mbist_refused),
     .gate_enable_i      (gate_enable),
     .fault_i            (fault),
@@ -276,6 +280,7 @@ module mpc_core #(
   logic [MACROS-1:0] bist_fail;
 
   logic              mbist_start;
+  logic              mbist_ack;
   logic              mbist_done;
   logic              mbist_pass;
   logic              mbist_result_refused;
@@ -289,8 +294,10 @@ module mpc_core #(
     .rst_n            (rst_n),
     .start_level_i    (mbist_start),
     .run_i            (run),
+    .run_set_i        (run_set),
     .host_busy_i      (memory_busy),
     .active_o         (mbist_active),
+    .starting_o       (mbist_starting),
     .refused_o        (mbist_refused),
     .bist_sel_o       (bist_sel),
     .bist_men_o       (bist_men),
@@ -301,6 +308,7 @@ module mpc_core #(
     .bist_check_o     (bist_check),
     .bist_expect_o    (bist_expect),
     .bist_fail_i      (bist_fail),
+    .ack_o            (mbist_ack),
     .done_o           (mbist_done),
     .pass_o           (mbist_pass),
     .result_refused_o (mbist_result_refused),
@@ -313,6 +321,7 @@ module mpc_core #(
   ) u_tap (
     .tck                (tck),
     .tap_rst_n          (tap_rst_n),
+    .core_rst_n         (rst_n),
     .jtag_tck_i         (jtag_tck_i),
     .jtag_trst_n_i      (jtag_trst_n_i),
     .test_mode_i        (test_mode_i),
@@ -322,6 +331,7 @@ module mpc_core #(
     .jtag_tdo_oe_o      (jtag_tdo_oe_o),
     .scan_mode_o        (scan_mode_bit),
     .mbist_start_o      (mbist_start),
+    .mbist_ack_i        (mbist_ack),
     .mbist_done_i       (mbist_done),
     .mbist_pass_i       (mbist_pass),
     .mbist_refused_i    (mbist_result_refused),

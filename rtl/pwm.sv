@@ -315,13 +315,25 @@ module pwm (
 
   logic [LEGS-1:0] level_q;
   logic [3:0]      settle_q [LEGS];
+  logic [LEGS-1:0] level_target;
+  logic [LEGS-1:0] level_held;
   logic [LEGS-1:0] level_new;
   logic [3:0]      settle_new [LEGS];
   logic [11:0]     gate_new;
   logic [11:0]     gate_q;
   logic            gates_off;
 
-  assign level_new = carrier_start ? level_start : level_next_q;
+  assign level_target = carrier_start ? level_start : level_next_q;
+
+  // A level changes only once it has lasted the minimum pulse width, which
+  // also covers a level that spans a carrier start. The settle count is one
+  // less than the pad phases that the level has lasted.
+  always_comb begin
+    for (int leg = 0; leg < LEGS; leg++) begin
+      level_held[leg] = ({1'b0, settle_q[leg]} + 5'd1) >= {1'b0, minpulse_i};
+      level_new[leg]  = level_held[leg] ? level_target[leg] : level_q[leg];
+    end
+  end
 
   always_comb begin
     for (int leg = 0; leg < LEGS; leg++) begin

@@ -162,14 +162,23 @@ reason = "chip select level seen in clk to end a frame and arm the slave"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_core.u_spi.toggle_q", "u_core.u_tap.start_level_q", "u_core.u_mbist.done_q"]
-reason = "SPI word toggle, MBIST start level and MBIST done level, each into a two-flop synchronizer"
+from   = ["u_core.u_spi.toggle_q", "u_core.u_tap.start_level_q", "u_core.u_mbist.done_q", "u_core.u_mbist.ack_q*"]
+reason = "SPI word toggle, MBIST start level, done level and start acknowledge, each into a two-flop synchronizer"
 
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n"]
 to     = ["u_core.u_crg.u_core_reset.u_sync.*"]
 reason = "rst_n asserts asynchronously and is released through the two-flop reset synchronizer"
+
+# The core reset clears the MBIST results in clk at once, so it clears the
+# TAP's done and acknowledge synchronizers with them. Both stages hold zero at
+# the release, and done stays zero until a run has finished.
+[[crossing]]
+scheme = "reset"
+from   = ["u_core.u_crg.u_core_reset.u_sync.sync_q"]
+to     = ["u_core.u_tap.u_done_sync.*", "u_core.u_tap.u_ack_sync.*"]
+reason = "core reset into the TAP's MBIST done and acknowledge synchronizers, released while both stages hold zero"
 
 # The SRAM wrappers register their write data every cycle with no enable, so
 # the held SPI data reaches them unqualified. The macro takes that data only
@@ -190,7 +199,7 @@ reason = "SPI word held in sck until the toggle has crossed into clk and been ta
 scheme = "qualified"
 from   = ["u_core.u_mbist.fail_mask_q", "u_core.u_mbist.first_fail_q", "u_core.u_mbist.pass_q", "u_core.u_mbist.refused_q"]
 to     = ["u_core.u_tap.data_q"]
-reason = "MBIST results held in clk and captured in tck only after the synchronized done bit"
+reason = "MBIST results held in clk and captured in tck only while the synchronized done bit is set, no start is pending and the core is out of reset. A start is pending from the update that raises the start level until the synchronized acknowledge returns, which the sequencer raises two clk cycles after the start has changed done and the fields, both bounded to one clk cycle, and the done bit rises with the fields of a finished run. The core reset clears the fields and both synchronizers at once."
 
 # A read's data is registered in clk a few clk cycles after its address word
 # and stays held while the 16 turnaround edges pass (640 ns at 25 MHz), before
@@ -201,13 +210,14 @@ from   = ["u_core.u_spi.read_data_q"]
 to     = ["u_core.u_spi.shift_q"]
 reason = "SPI read data held in clk across the 16-edge turnaround before sck loads it"
 
-# The SPI logic is reset by rst_n and while spi_cs_n is high. In mode 0 sck
-# rests low with chip select high, so no sck edge meets the release.
+# The SPI logic is reset by rst_n and while spi_cs_n is high. A release by
+# spi_cs_n meets no sck edge, since in mode 0 sck rests low with chip select
+# high.
 [[crossing]]
 scheme = "other"
 from   = ["rst_n"]
 to     = ["u_core.u_spi.*"]
-reason = "SPI frame reset released while sck is idle"
+reason = "rst_n can be released in mid-frame, where the sck registers may settle anywhere. The clk side takes no request until spi_cs_n has been high for two clk cycles, which holds the frame registers in reset, and the request logic follows the word toggle in that time, so only words of later frames are performed."
 
 # TRST is released with TMS high, so the TAP stays in Test-Logic-Reset
 # whatever tck edge meets the release.
