@@ -238,3 +238,14 @@ model = ["tb/sram_macro_model.sv", "tb/sram_256x64_model.sv"]
 [[macro]]
 name  = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 model = ["tb/sram_macro_model.sv", "tb/sram_256x32_model.sv"]
+
+# ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+
+# Power and drop are judged over sustained four-lane evaluation with capture
+# running: from the workload's RUN set with capture enabled to its RUN clear,
+# leaving out the table loads and the capture read-back with RUN clear.
+[power]
+from_ns = "sustained_start_ns"
+to_ns   = "sustained_end_ns"
