@@ -182,8 +182,9 @@ module blumenau_tb;
   always @(negedge clk)
     bus_noise <= 16'($urandom);
 
+  // In scan mode the ADC selects carry scan data, so both models may answer
   always @(negedge clk)
-    if (adc0_drive && adc1_drive)
+    if (adc0_drive && adc1_drive && !bench_pkg::test_mode_on)
       fail("both ADCs drive adc_data");
 
   // cycles with status_capture high
@@ -301,14 +302,15 @@ module blumenau_tb;
   longint window_start_ns = -1;
   longint window_end_ns = -1;
 
+  // A random start can raise status_capture before the first reset
   always @(posedge status_capture)
-    if (window_report && window_start_ns < 0) begin
+    if (window_report && bench_pkg::powered && window_start_ns < 0) begin
       window_start_ns = $time;
       $display("FIGURE sustained_start_ns %0d", window_start_ns);
     end
 
   always @(negedge status_run)
-    if (window_report && window_start_ns >= 0 && window_end_ns < 0) begin
+    if (window_report && bench_pkg::powered && window_start_ns >= 0 && window_end_ns < 0) begin
       window_end_ns = $time;
       $display("FIGURE sustained_end_ns %0d", window_end_ns);
     end
@@ -373,6 +375,7 @@ module blumenau_tb;
     wait_ns(200.0);
     u_jtag.trst_n = 1;
     wait_ns(20.0);
+
     rst_n = 1;
     bench_pkg::powered = 1;
     wait_cycles(8);
