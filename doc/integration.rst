@@ -126,9 +126,10 @@ IOVDD   5      N 1, E 2, S 2        3.0 / 3.3 / 3.6 V         pad drivers and re
 IOVSS   5      N 1, E 2, S 2        ground                    pad drivers and receivers
 ======= ====== ==================== ========================= =================================================
 
-At the workload of sustained four-lane evaluation with capture running, the sign-off power analysis gave 52.0 mW and
-a static IR drop of 0.35% on VDD and 0.28% on VSS against a limit of 1.6% at that power (runs, run 08,
-and Specification, section 9.3). No I/O supply current is specified.
+At the workload of sustained four-lane evaluation with capture running, the sign-off power analysis gave 97.40 mW and
+a static IR drop of 0.63% on VDD and 0.45% on VSS against a limit of 1.6% at that power (runs, run 25, and
+Specification, section 9.3). The analysis counts the activity from RUN set with capture enabled to RUN clear in the
+workload run, without the table loads and read-back around it. No I/O supply current is specified.
 
 2 Clock
 =======
@@ -170,22 +171,22 @@ They read the late and early arrivals with the 5% derates at every flip-flop and
 database with parasitics extracted by the flow's rules. Insertion counts from the ``clk`` port and includes the
 input pad cell. The constraints' board driver model (a ``sg13g2_buf_4`` on the port) adds 0.297 ns at the slow
 corner and 0.121 ns at the fast one ahead of the port, which the board's own clock driver replaces. The figures of
-run 23's final database are given in the following table.
+run 25's final database are given in the following table.
 
 ========================== ================== ================== ========== ==================================
 figure                     func, mbist, jtag  shift, capture     limit      source
 ========================== ================== ================== ========== ==================================
-latest arrival, slow       2.959 ns           2.992 ns           3.5 ns     ``clock_insertion``, run 23
-latest arrival, fast       1.515 ns           1.543 ns           3.5 ns     ``clock_insertion``, run 23
-earliest arrival, slow     2.314 ns           2.076 ns                      ``clock_insertion``, run 23
-earliest arrival, fast     1.088 ns           0.962 ns                      ``clock_insertion``, run 23
-skew within clk, slow      0.340 ns           not measured       0.6 ns     ``clock_skew``, run 23
-skew within clk, fast      0.281 ns           not measured       0.6 ns     ``clock_skew``, run 23
+latest arrival, slow       3.071 ns           3.175 ns           3.5 ns     ``clock_insertion``, run 25
+latest arrival, fast       1.597 ns           1.597 ns           3.5 ns     ``clock_insertion``, run 25
+earliest arrival, slow     2.350 ns           2.159 ns                      ``clock_insertion``, run 25
+earliest arrival, fast     1.135 ns           1.091 ns                      ``clock_insertion``, run 25
+skew within clk, slow      0.421 ns           not measured       0.6 ns     ``clock_skew``, run 25
+skew within clk, fast      0.312 ns           not measured       0.6 ns     ``clock_skew``, run 25
 ========================== ================== ================== ========== ==================================
 
-In func, mbist and jtag the latest sink is a register of lane 0 (``state3_beta_q[15]``) at both corners. In shift
-and capture it is the TAP's ``tdo_enable_q`` at the slow corner and the SPI's ``held_data_q[12]`` at the fast one,
-whose clocks pass the test clock muxes.
+In func, mbist and jtag the latest sink is a register of lane 2 (``pending_q[37]`` slow, ``pending_q[36]`` fast).
+In shift and capture it is the TAP's ``instruction_q[2]`` at the slow corner, a falling-edge register whose clock
+passes the test clock mux, its inverter and a leaf buffer, and the same lane 2 register at the fast one.
 
 3 Port budgets
 ==============
@@ -323,27 +324,27 @@ Scan mode is the scan-mode bit ANDed with ``test_mode``. The bit is clocked by t
 5.3 Chains
 ----------
 
-The chains are given in the following table, as stitched in run 08 (build/flow/reports/scan_chains.txt). Each chain
+The chains are given in the following table, as stitched in run 25 (build/flow/reports/scan_chains.txt). Each chain
 is ordered by placement and has a lockup latch at each crossing between clock trees. A lockup latch adds no shift
 stage, so the shift depth of each chain equals its flip-flop count.
 
 ====== ================= ================= ============ ===============
 chain  scan in           scan out          flip-flops   lockup latches
 ====== ================= ================= ============ ===============
-0      ``adc_data[0]``   ``gate_out[0]``   888          0
-1      ``adc_data[1]``   ``gate_out[1]``   888          2
-2      ``adc_data[2]``   ``gate_out[2]``   888          0
-3      ``adc_data[3]``   ``gate_out[3]``   888          0
-4      ``adc_data[4]``   ``gate_out[4]``   888          2
-5      ``adc_data[5]``   ``gate_out[5]``   888          1
+0      ``adc_data[0]``   ``gate_out[0]``   889          0
+1      ``adc_data[1]``   ``gate_out[1]``   889          2
+2      ``adc_data[2]``   ``gate_out[2]``   889          0
+3      ``adc_data[3]``   ``gate_out[3]``   889          0
+4      ``adc_data[4]``   ``gate_out[4]``   888          0
+5      ``adc_data[5]``   ``gate_out[5]``   888          3
 6      ``adc_data[6]``   ``gate_out[6]``   888          0
-7      ``adc_data[7]``   ``gate_out[7]``   887          0
+7      ``adc_data[7]``   ``gate_out[7]``   888          0
 ====== ================= ================= ============ ===============
 
-The eight chains hold 7,103 flip-flops, every flip-flop but the scan-mode bit, and the clock gates take scan enable on
-their test input. The project check ``chain_lengths`` traced all 7,103 in the final netlist, and ``scan_shift``
-shifted all eight chains for 1,840 cycles at 40 ns in a gate-level simulation of the final netlist with each output
-delayed by its chain's flip-flop count (``make checks``, run 08). The project generates no scan test patterns, and
+The eight chains hold 7,108 flip-flops, every flip-flop but the scan-mode bit, and the clock gates take scan enable on
+their test input. The project check ``chain_lengths`` traced all 7,108 in the final netlist, and ``scan_shift``
+shifted all eight chains for 1,842 cycles at 40 ns in a gate-level simulation of the final netlist with each output
+delayed by its chain's flip-flop count (``make checks``, run 25). The project generates no scan test patterns, and
 no fault coverage is specified.
 
 6 TAP
@@ -397,7 +398,7 @@ through the TAP as follows.
 4. Shift a 0 into bit 0 before the next run.
 
 In the netlist simulation of the project check ``mbist_netlist``, the result was read 178 us after the start with
-every macro passing (``make checks``, run 23).
+every macro passing (``make checks``, run 25).
 
 7.2 Result fields
 -----------------
@@ -464,12 +465,11 @@ timing models leave out the board driver model on the clock ports, so their arcs
 9 Open and estimated figures
 ============================
 
-The chip is signed off: run 23, ``make signoff`` from a clean checkout of commit ed0484a, gave SIGNOFF PASS with
-every project check passing (runs, run 20). The clock figures of section 2.3 and the MBIST run of section 7.1 are
-run 23's, and the others name the run that gave them. No sign-off figure is open. Run 24, a second clean run of
-ed0484a, gave the same verdict and databases. Release 1.0 (run 17) passed once in three clean runs of its inputs.
+The chip is signed off: run 25's flow, judged by the whole sign-off at commit 2c2931b, gave SIGNOFF PASS with every
+project check passing (runs, run 25). The clock figures of section 2.3, the chains of section 5.3 and the MBIST run of section 7.1 are run 25's,
+and the others name the run that gave them. No sign-off figure is open.
 
-The hand-off views are written from run 23's final database. Its pads are those of section 1.2.
+The hand-off views are written by ``make views`` from the final database. Its pads are those of section 1.2.
 
 The following are not specified: the package and bond diagram, the board's clock driver and trace delays, the I/O
 supply current, and scan test patterns with their fault coverage.

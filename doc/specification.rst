@@ -586,15 +586,14 @@ input.
 
 Synthesis maps every register to a plain flip-flop, and the flow replaces each one by a scan flip-flop before the
 floorplan. The chains are stitched after placement. One serpentine runs over the core in bands 40 um high, from the
-south, west to east and back. It is cut into eight chains of 888 or 887 flip-flops, chain ``n`` from
-``adc_data[n]`` to ``gate_out[n]``. In scan mode four clock trees exist: ``clk`` from the pad, the ``sck`` and
-``tck`` clock mux outputs, and the inverted ``tck`` branch of the TAP's falling-edge registers (TDO, instruction and
-MBIST start level). The flip-flops of each
-smaller tree are kept together in the order, so each costs at most two crossings. A crossing gets a lockup latch
-(``sg13g2_dllrq_1``, reset tied inactive) that is open while the launching clock pin is low, so the capture side
-always takes the previous bit. A falling-edge launch into a rising-edge capture already has that half period and
-gets no latch. Lockup latches add no shift stage. A chain never ends on the first stage of a synchronizer. The
-scan-mode bit has its scan enable and scan data tied low.
+south, west to east and back. It is cut into eight chains of 889 or 888 flip-flops, chain ``n`` from ``adc_data[n]``
+to ``gate_out[n]``. In scan mode four clock trees exist: ``clk`` from the pad, the ``sck`` and ``tck`` clock mux
+outputs, and the inverted ``tck`` branch of the TAP's falling-edge registers (TDO, instruction and MBIST start
+level). The flip-flops of each smaller tree are kept together in the order, so each costs at most two crossings. A
+crossing gets a lockup latch (``sg13g2_dllrq_1``, reset tied inactive) that is open while the launching clock pin is
+low, so the capture side always takes the previous bit. A falling-edge launch into a rising-edge capture already has
+that half period and gets no latch. Lockup latches add no shift stage. A chain never ends on the first stage of a
+synchronizer. The scan-mode bit has its scan enable and scan data tied low.
 
 The eight chain-end buffers stand in the RTL with their inputs tied low, so that synthesis keeps the nets to the
 gate pads, and stitching moves each input to the last element of its chain. The flow writes the chain definitions

@@ -10,7 +10,7 @@ Flow Runs
 The runs are given in the following table. Timing is mode ``func`` at the slow corner for setup and the fast corner
 for hold, with ideal clocks before the tree. A dash means that the stage was not reached. Run 05 gives the
 sign-off figures on the extracted layout, and run 06 those of a sign-off run of the timing and layout checks alone.
-The area of runs 05, 07, 08, 09, 11 to 17, 20 and 22 to 24 (two stars) holds the macros, with 57% and 60% utilization of the core. Run 07 judged
+The area of runs 05, 07, 08, 09, 11 to 17, 20 and 22 to 26 (two stars) holds the macros, with 57% and 60% utilization of the core. Run 07 judged
 run 05's routing again, to the DRC and LVS verdicts. Run 08's hold (one star) is that of func at the fast corner;
 shift and capture miss by 0.212 ns there. Run 08's DRC count (three stars) is that of the main rules and density;
 the extra rules were not run on it. Run 09 judged run 08's layout after the repair rounds with every rule,
@@ -26,8 +26,11 @@ placement and are judged by the timing and layout checks of their record (no DRC
 wide clock rule and with the macros hung in order of name, run 21 the same with the macros in reverse order (another
 detailed route; its antenna check failed on one net, and its area was not read), and run 22 the flow of commit
 ed0484a, which wrote the record. Run 23 is ``make signoff`` from a clean clone of ed0484a; its databases equal run
-22's byte for byte, and it gave SIGNOFF PASS; run 24, a second clean run of it, gave the same databases and verdict. The area of runs 20 and 22 is the cell area of their record figures and the nine
-macros' 0.708 mm2.
+22's byte for byte, and it gave SIGNOFF PASS; run 24, a second clean run of it, gave the same databases and verdict. Run 25 is the flow of the repaired TAP, MBIST start and PWM (commit 753321d's
+flow inputs) in a clean clone, with its record and a sign-off run at commit 2c2931b, and run 26 is ``make signoff``
+from a clean clone of commit e9a2145 whose checkout was advanced to 2c2931b, a bench-only change, during its flow
+(runs, run 25). The area of runs 20, 22 and 25 is the cell area of their record figures and the nine macros'
+0.708 mm2.
 
 ==== ============================ ============ ========== ========== ========== ========== ========== ==============
 run  content                      stage        WNS (ns)   TNS (ns)   hold (ns)  overflow   DRC        cell area
@@ -56,4 +59,5 @@ run  content                      stage        WNS (ns)   TNS (ns)   hold (ns)  
 22   branch balance, record       ECO route    +0.192     0.000      +0.084     0          \-         1.768 mm2 \*\*
 23   clean make signoff, ed0484a  sign-off     +0.192     0.000      +0.084     0          0          1.768 mm2 \*\*
 24   second clean run, ed0484a    sign-off     +0.192     0.000      +0.084     0          0          1.768 mm2 \*\*
+25   TAP, MBIST, PWM repairs      sign-off     +0.274     0.000      +0.039     0          0          1.777 mm2 \*\*
 ==== ============================ ============ ========== ========== ========== ========== ========== ==============
