@@ -465,8 +465,9 @@ timing models leave out the board driver model on the clock ports, so their arcs
 9 Open and estimated figures
 ============================
 
-The chip is signed off: run 25's flow, judged by the whole sign-off at commit 2c2931b, gave SIGNOFF PASS with every
-project check passing (runs, run 25). The clock figures of section 2.3, the chains of section 5.3 and the MBIST run of section 7.1 are run 25's,
+The chip is signed off: run 26, ``make signoff`` from a clean clone advanced to commit 2c2931b during its flow (a
+bench-only change), gave SIGNOFF PASS with every project check passing, on databases equal to run 25's (runs, run
+25). The clock figures of section 2.3, the chains of section 5.3 and the MBIST run of section 7.1 are run 25's,
 and the others name the run that gave them. No sign-off figure is open.
 
 The hand-off views are written by ``make views`` from the final database. Its pads are those of section 1.2.

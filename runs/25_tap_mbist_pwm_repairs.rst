@@ -157,5 +157,13 @@ reads, so its sign-off and project checks judged 2c2931b. Its flow took 6,079 s 
 ``6_final.odb`` and ``6_final.v``, and its GDS differs from run 25's only in 2,364 bytes of header dates (394
 headers).
 
-Its sign-off run had not finished when this record was written.
+It gave::
+
+    SIGNOFF PASS blumenau_chip: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    make signoff rc 0 wall 9104 s end 2026-12-25T19:50:01Z
+
+with every project check of ``make checks`` passing and the same figures as run 25 (record 22 of 22, insertion
+3.175 ns, skew 0.421 and 0.312 ns, strict antenna worst ratio 200.4). Its sign-off run took 3,025 s, DRC 3,016 s of
+it, and the project checks 1,723 s beside it. CI (``.ci/run`` on a clean clone of commit 8c0c960, empty HOME, at a
+lowered priority) ran beside it and passed in 970 s.
 

@@ -60,4 +60,5 @@ run  content                      stage        WNS (ns)   TNS (ns)   hold (ns)  
 23   clean make signoff, ed0484a  sign-off     +0.192     0.000      +0.084     0          0          1.768 mm2 \*\*
 24   second clean run, ed0484a    sign-off     +0.192     0.000      +0.084     0          0          1.768 mm2 \*\*
 25   TAP, MBIST, PWM repairs      sign-off     +0.274     0.000      +0.039     0          0          1.777 mm2 \*\*
+26   clean make signoff, 2c2931b  sign-off     +0.274     0.000      +0.039     0          0          1.777 mm2 \*\*
 ==== ============================ ============ ========== ========== ========== ========== ========== ==============
