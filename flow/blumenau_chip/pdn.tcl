@@ -19,10 +19,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ------------------------------------------------------------------------------
 
 # The ring sits in the gap between the pad row and the core, and only the core
-# supply pads feed it.
+# supply pads feed it. Its VDD and VSS lines run side by side around the core,
+# 10 um wide: the kit's recommended rule TM2.bR asks 5.0 um of space beside a
+# TopMetal2 line wider than 5.0 um over a parallel run of more than 50 um, so
+# the lines stand 5.0 um apart on both layers.
 define_pdn_grid -name core_grid -voltage_domains CORE
 add_pdn_ring -grid core_grid -layers {TopMetal2 TopMetal1} \
-    -widths 10.0 -spacings 3.0 -core_offsets 6.0 \
+    -widths 10.0 -spacings 5.0 -core_offsets 6.0 \
     -connect_to_pads -power_pads sg13g2_IOPadVdd -ground_pads sg13g2_IOPadVss
 
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins \
