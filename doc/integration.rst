@@ -114,8 +114,9 @@ south  18   status_capture                 sg13g2_IOPadOut16mA         2087.0   
 
 The supply rails are given in the following table. The voltages are those of the kit libraries at the three timing
 corners of the flow (slow, typical, fast). Every supply pad is joined to its rail in the pad ring by abutment. Only
-the VDD and VSS pads connect to the core ring (TopMetal1 and TopMetal2, 10 um wide), which feeds the TopMetal1 and
-TopMetal2 mesh of the core. The SRAM array supply is tied to VDD. The west side has no I/O supply pads.
+the VDD and VSS pads connect to the core ring (TopMetal1 and TopMetal2, 10 um wide, the VDD and VSS lines 5.0 um
+apart as the kit's recommended rule TM2.bR asks beside TopMetal2 lines wider than 5.0 um), which feeds the TopMetal1
+and TopMetal2 mesh of the core. The SRAM array supply is tied to VDD. The west side has no I/O supply pads.
 
 ======= ====== ==================== ========================= =================================================
 rail    pads   per side             voltage (slow/typ/fast)   supplies

@@ -29,9 +29,9 @@ export CHECK_THREADS CHECK_DIR SCAN_NETLIST MBIST_NETLIST XPROP_NETLIST CHAIN_NE
 # ------------------------------------------------------------------------------
 
 CHECK_NAMES = chain_lengths scan_shift mbist_netlist xprop clock_insertion clock_skew hold_share utilization \
-              signal_layers strict_antenna
+              signal_layers strict_antenna wide_space
 
-.PHONY: checks $(addprefix check-,$(subst _,-,$(CHECK_NAMES)))
+.PHONY: checks $(addprefix check-,$(subst _,-,$(CHECK_NAMES))) check-wide-space-test
 
 # Every check runs, and the target fails after the last one if any failed
 checks: $(BUILD_DIR)/6_final.odb
@@ -70,3 +70,10 @@ check-signal-layers: $(BUILD_DIR)/6_final.odb
 
 check-strict-antenna: $(BUILD_DIR)/6_final.gds
 	$(CHECK_PYTHON) scripts/checks/strict_antenna.py
+
+check-wide-space: $(BUILD_DIR)/6_final.gds
+	$(CHECK_PYTHON) scripts/checks/wide_space.py
+
+# The wide_space check on drawn layouts that break and keep TM2.bR
+check-wide-space-test:
+	$(CHECK_PYTHON) tests/checks/wide_space_test.py
