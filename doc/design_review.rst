@@ -75,14 +75,14 @@ no.  failing case                                     severity  fix             
 =================
 
 The bench runs named above all pass on RTL (17 of 17) and in the sign-off's gate-level runs on the synthesized and
-the final netlist (24 of 24), in the sign-off of run 25 (runs, run 25). Finding 6 is covered by that sign-off run:
+the final netlist (24 of 24), in the sign-off of run 27 (runs, run 27). Finding 6 is covered by that sign-off run:
 ``spi_miso`` and ``jtag_tdo`` meet their output budgets in every mode and corner, and every setup and hold check of
 the five modes passes. Finding 7 is closed as a corrected
 estimate: trial synthesis gave 52,908 cells at four lanes (runs, run 01), three lanes would still give about
 45,000 and miss the throughput goals, and the specification now plans for about 52,000 synthesized cells
 (Specification, section 1) and derives the die from that size (section 9.1). Finding 8 is
 covered by the routed layout: every macro stands in its planned orientation, global routing had no overflow and
-detailed routing ended with no violation (runs, run 25). Finding 10 is also covered by the MBIST simulation on the
+detailed routing ended with no violation (runs, run 27). Finding 10 is also covered by the MBIST simulation on the
 final netlist, started through the TAP, which tests all nine macros, and by a second run of it with a stuck data
 bit in the duty table, which must report that macro alone. The bench's ``mbist`` case later stopped runs by
 ``jtag_trst_n`` with a capture read in flight and found that a stopped run released the macro's select one cycle

@@ -127,8 +127,8 @@ IOVDD   5      N 1, E 2, S 2        3.0 / 3.3 / 3.6 V         pad drivers and re
 IOVSS   5      N 1, E 2, S 2        ground                    pad drivers and receivers
 ======= ====== ==================== ========================= =================================================
 
-At the workload of sustained four-lane evaluation with capture running, the sign-off power analysis gave 97.40 mW and
-a static IR drop of 0.63% on VDD and 0.45% on VSS against a limit of 1.6% at that power (runs, run 25, and
+At the workload of sustained four-lane evaluation with capture running, the sign-off power analysis gave 96.70 mW and
+a static IR drop of 0.63% on VDD and 0.46% on VSS against a limit of 1.6% at that power (runs, run 27, and
 Specification, section 9.3). The analysis counts the activity from RUN set with capture enabled to RUN clear in the
 workload run, without the table loads and read-back around it. No I/O supply current is specified.
 
@@ -172,22 +172,22 @@ They read the late and early arrivals with the 5% derates at every flip-flop and
 database with parasitics extracted by the flow's rules. Insertion counts from the ``clk`` port and includes the
 input pad cell. The constraints' board driver model (a ``sg13g2_buf_4`` on the port) adds 0.297 ns at the slow
 corner and 0.121 ns at the fast one ahead of the port, which the board's own clock driver replaces. The figures of
-run 25's final database are given in the following table.
+run 27's final database are given in the following table.
 
 ========================== ================== ================== ========== ==================================
 figure                     func, mbist, jtag  shift, capture     limit      source
 ========================== ================== ================== ========== ==================================
-latest arrival, slow       3.071 ns           3.175 ns           3.5 ns     ``clock_insertion``, run 25
-latest arrival, fast       1.597 ns           1.597 ns           3.5 ns     ``clock_insertion``, run 25
-earliest arrival, slow     2.350 ns           2.159 ns                      ``clock_insertion``, run 25
-earliest arrival, fast     1.135 ns           1.091 ns                      ``clock_insertion``, run 25
-skew within clk, slow      0.421 ns           not measured       0.6 ns     ``clock_skew``, run 25
-skew within clk, fast      0.312 ns           not measured       0.6 ns     ``clock_skew``, run 25
+latest arrival, slow       3.138 ns           3.189 ns           3.5 ns     ``clock_insertion``, run 27
+latest arrival, fast       1.713 ns           1.713 ns           3.5 ns     ``clock_insertion``, run 27
+earliest arrival, slow     2.368 ns           2.167 ns                      ``clock_insertion``, run 27
+earliest arrival, fast     1.140 ns           1.096 ns                      ``clock_insertion``, run 27
+skew within clk, slow      0.473 ns           not measured       0.6 ns     ``clock_skew``, run 27
+skew within clk, fast      0.422 ns           not measured       0.6 ns     ``clock_skew``, run 27
 ========================== ================== ================== ========== ==================================
 
-In func, mbist and jtag the latest sink is a register of lane 2 (``pending_q[37]`` slow, ``pending_q[36]`` fast).
-In shift and capture it is the TAP's ``instruction_q[2]`` at the slow corner, a falling-edge register whose clock
-passes the test clock mux, its inverter and a leaf buffer, and the same lane 2 register at the fast one.
+In func, mbist and jtag the latest sink is ``reference_q[21]`` of lane 3 at both corners. In shift and capture it is
+the TAP's ``start_level_q`` at the slow corner, a falling-edge register whose clock passes the test clock mux, its
+inverter and a leaf buffer, and the same lane 3 register at the fast one.
 
 3 Port budgets
 ==============
@@ -325,7 +325,7 @@ Scan mode is the scan-mode bit ANDed with ``test_mode``. The bit is clocked by t
 5.3 Chains
 ----------
 
-The chains are given in the following table, as stitched in run 25 (build/flow/reports/scan_chains.txt). Each chain
+The chains are given in the following table, as stitched in run 27 (build/flow/reports/scan_chains.txt). Each chain
 is ordered by placement and has a lockup latch at each crossing between clock trees. A lockup latch adds no shift
 stage, so the shift depth of each chain equals its flip-flop count.
 
@@ -345,7 +345,7 @@ chain  scan in           scan out          flip-flops   lockup latches
 The eight chains hold 7,108 flip-flops, every flip-flop but the scan-mode bit, and the clock gates take scan enable on
 their test input. The project check ``chain_lengths`` traced all 7,108 in the final netlist, and ``scan_shift``
 shifted all eight chains for 1,842 cycles at 40 ns in a gate-level simulation of the final netlist with each output
-delayed by its chain's flip-flop count (``make checks``, run 25). The project generates no scan test patterns, and
+delayed by its chain's flip-flop count (``make checks``, run 27). The project generates no scan test patterns, and
 no fault coverage is specified.
 
 6 TAP
@@ -399,7 +399,7 @@ through the TAP as follows.
 4. Shift a 0 into bit 0 before the next run.
 
 In the netlist simulation of the project check ``mbist_netlist``, the result was read 178 us after the start with
-every macro passing (``make checks``, run 25).
+every macro passing (``make checks``, run 27).
 
 7.2 Result fields
 -----------------
@@ -466,10 +466,10 @@ timing models leave out the board driver model on the clock ports, so their arcs
 9 Open and estimated figures
 ============================
 
-The chip is signed off: run 26, ``make signoff`` from a clean clone advanced to commit 2c2931b during its flow (a
-bench-only change), gave SIGNOFF PASS with every project check passing, on databases equal to run 25's (runs, run
-25). The clock figures of section 2.3, the chains of section 5.3 and the MBIST run of section 7.1 are run 25's,
-and the others name the run that gave them. No sign-off figure is open.
+The chip is signed off: run 27, ``make signoff`` from a clean clone of commit 31703f3, built the chip, and
+``make signoff`` at commit 6368d9e on its build, with the record written on it, gave SIGNOFF PASS with every project
+check passing (runs, run 27). The clock figures of section 2.3, the chains of section 5.3 and the MBIST run of
+section 7.1 are run 27's, and the others name the run that gave them. No sign-off figure is open.
 
 The hand-off views are written by ``make views`` from the final database. Its pads are those of section 1.2.
 

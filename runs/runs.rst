@@ -29,8 +29,10 @@ ed0484a, which wrote the record. Run 23 is ``make signoff`` from a clean clone o
 22's byte for byte, and it gave SIGNOFF PASS; run 24, a second clean run of it, gave the same databases and verdict. Run 25 is the flow of the repaired TAP, MBIST start and PWM (commit 753321d's
 flow inputs) in a clean clone, with its record and a sign-off run at commit 2c2931b, and run 26 is ``make signoff``
 from a clean clone of commit e9a2145 whose checkout was advanced to 2c2931b, a bench-only change, during its flow
-(runs, run 25). The area of runs 20, 22 and 25 is the cell area of their record figures and the nine macros'
-0.708 mm2.
+(runs, run 25). Run 27 is ``make signoff`` from a clean clone of commit 31703f3, the core ring's lines 5.0 um
+apart, whose sign-off failed only the record, with the record then written on its databases and ``make signoff`` at
+commit 6368d9e on its build giving SIGNOFF PASS (runs, run 27). The area of runs 20, 22, 25 and 27 is the cell area
+of their record figures and the nine macros' 0.708 mm2.
 
 ==== ============================ ============ ========== ========== ========== ========== ========== ==============
 run  content                      stage        WNS (ns)   TNS (ns)   hold (ns)  overflow   DRC        cell area
@@ -61,4 +63,5 @@ run  content                      stage        WNS (ns)   TNS (ns)   hold (ns)  
 24   second clean run, ed0484a    sign-off     +0.192     0.000      +0.084     0          0          1.768 mm2 \*\*
 25   TAP, MBIST, PWM repairs      sign-off     +0.274     0.000      +0.039     0          0          1.777 mm2 \*\*
 26   clean make signoff, 2c2931b  sign-off     +0.274     0.000      +0.039     0          0          1.777 mm2 \*\*
+27   ring space 5 um, 31703f3     sign-off     +0.239     0.000      +0.065     0          0          1.774 mm2 \*\*
 ==== ============================ ============ ========== ========== ========== ========== ========== ==============
